@@ -169,10 +169,11 @@ slice accepted them, and responses leave ``fab_rx_rsp_*`` likewise. The order
 of a request against a response is free.
 
 Transmit latency is counted from the edge at which a request or response is
-accepted to the edge at which the half-flit that carries it is taken on
-``dl_tx_*`` (``dl_tx_valid`` and ``dl_tx_ready`` high). With ``dl_tx_ready``
-held high and the other slices idle, it is at most 9 cycles. The design gives
-6 when the packer sends the header at once, and at most 8.
+accepted to the edge that puts the half-flit carrying it on ``dl_tx_*``, so a
+header accepted at edge 0 whose half-flit is first seen with ``dl_tx_valid``
+high at edge 7 has a latency of 6. With ``dl_tx_ready`` held high and the
+other slices idle, it is at most 9 cycles. The design gives 6 when the packer
+sends the header at once, and at most 8.
 
 Data-link transmit
 ------------------
@@ -230,13 +231,14 @@ verdict is sent for a flit delivered before it fell. The data-link layer
 treats its fall as a link reset, so the link partner's transmit cache is reset
 with this port's receive mirror.
 
-Arrival bound. For each slice, the header slots that arrive in good or bad
-flits must not exceed what the partner slice can release: in every window of
-*n* consecutive cycles, at most ``3*n + 35`` slots for that slice. A replay
-keeps the spacing of the original half-flits, so it obeys the same bound.
-This bound sets the depth of the receive store (the specification derives
-it). When the store is full, an arriving slot is dropped and ``STATUS.overflow``
-is set.
+Arrival bound. For each slice, the headers that arrive in good or bad flits
+must not exceed what a partner slice can release under the transmit rules of
+this document: in every window of *n* consecutive cycles, at most ``n + 51``
+requests, ``n + 51`` responses and ``3*n + 35`` slots for that slice, in at
+most ``3*n/4 + 8`` half-flits. A replay keeps the spacing of the original
+half-flits, so it obeys the same bound. This bound sets the depth of the
+receive store (the specification derives it). When the store is full, an
+arriving half-flit is dropped whole and ``STATUS.overflow`` is set.
 
 Protocol errors at the receiver. A compressed slot that names a way that is
 invalid in the mirror or not below ``WAYS``, a reserved kind, or a
@@ -359,10 +361,12 @@ register is reset synchronously.
                                              the crossing
    ============== ========================= ==========================================
 
-A core reset alone is a link reset: ``dl_rx_enable`` falls, the readies
-fall, half-flits in flight are lost, and the link partner resets its transmit
-cache. The ring keeps forwarding, and requests for this node get status 1
-until the core is out of reset.
+Both clocks run during either reset. A core reset alone is a link reset:
+``dl_rx_enable`` falls, the readies fall, half-flits in flight are lost, and
+the link partner resets its transmit cache. The ring keeps forwarding, and
+requests for this node get status 1 from at most 6 ``ring_clk`` cycles after
+``rst_n`` falls until at most 6 ``ring_clk`` cycles after it rises, the delay
+of the core reset's synchronized copy in the ring domain.
 
 A ring reset alone leaves the core running. The ring side drops its request
 flag, and an access that the core has already seen may still complete in the

@@ -1,0 +1,856 @@
+Melaleuca-TLP specification
+===========================
+
+Melaleuca-TLP is the transaction-layer header packer of one scale-up link port
+of a data-center GPU. On the transmit side it takes request and response
+headers from the GPU fabric, compresses request addresses against a small
+per-stream cache of recent line addresses, and packs the headers into 64-byte
+half-flits for the data-link layer. On the receive side it holds the header
+half-flits that the data-link layer delivers until each flit is judged good or
+bad, then decodes the good ones against a mirror of the sender's cache and
+hands the headers back to the fabric. The block is built in ASAP7 for
+1.0625 GHz from four identical hardened slices and a top level that holds the
+spine between them.
+
+The ports, slot formats, registers and reset behaviour are defined in the
+interface document, which is binding. This document describes how the design
+meets it and derives the depths, lengths, budgets and sizes that the design
+uses. Figures marked as estimates rest on cell counts, on the typical-only
+Liberty of the SRAM macro, or on wire models, and are replaced by measured
+figures in the runs.
+
+Data flow
+---------
+
+Slice *k* owns the 64 streams whose top two bits are *k*. A header accepted
+on its fabric port passes through the transmit compressor, which looks the
+request's line up in the stream's ``WAYS`` bases and emits one slot (a
+response or a compressed request) or two slots (a full-address request). The
+slots enter a slot FIFO, from which the half-flit packer fills an open
+half-flit and pushes it over the spine into that slice's landing FIFO in the
+top. The top's arbiter takes the landing FIFOs in round-robin order, writes
+the control slot and drives the data-link transmit interface.
+
+Received half-flits enter the top's input register and are broadcast to all
+four slices. The slice named in the control slot captures the half-flit in
+its receive store. Every slice sees every flit end and every verdict, so each
+store keeps a record of every flit and applies each verdict to its own
+flit only. Good slots pass to the receive decoder, which rebuilds the headers
+from the mirror ways and drives the fabric receive outputs.
+
+.. table:: Units
+
+   ====================== ======= =====================================================
+   module                 level   function
+   ====================== ======= =====================================================
+   ``mel_fab_if``         slice   fabric input registers, readies, receive outputs
+   ``mel_tx_compress``    slice   way lookup, range check, way choice, base update
+   ``mel_tx_pack``        slice   slot FIFO, open half-flit, credits, ``sp_tx_*``
+   ``mel_rx_store``       slice   receive entries, flit records, verdicts
+   ``mel_rx_decode``      slice   mirror lookup and update, header rebuild
+   ``mel_slice_regs``     slice   slice registers on ``sp_cfg_*``
+   ``mel_way_ram``        slice   wrapper of one ``fakeregfile_64x64``
+   ``mel_tx_arb``         top     landing FIFOs, 4:1 arbiter, ``dl_tx_*`` register
+   ``mel_rx_bcast``       top     ``dl_rx_*`` input register and the broadcast stage
+   ``mel_ring_node``      top     ring node in the ``ring_clk`` domain
+   ``mel_cfg_bus``        top     core side of the ring crossing, top registers, bus
+   ``mel_reset_ctrl``     top     reset synchronizers and distribution
+   ``mel_sync``           both    two-stage synchronizer
+   ``mel_clock_gate``     both    clock gate with test enable
+   ====================== ======= =====================================================
+
+Levels, clocks and modes
+------------------------
+
+.. table:: Levels
+
+   ========= ================ ============================================ ==========
+   level     module           placements                                   sign-off
+   ========= ================ ============================================ ==========
+   slice     ``mel_slice``    ``u_slice0`` to ``u_slice3``, one netlist    ``slice``
+   top       ``mel_top``      the spine and the assembly                   ``top``
+   ========= ================ ============================================ ==========
+
+All four placements use one slice netlist, one pin plan and one set of port
+budgets. The slice is verified where it stands, by the top's testbench.
+
+.. table:: Clocks
+
+   ============ =================== ============ ==================================
+   clock        functional mode     shift mode   source
+   ============ =================== ============ ==================================
+   ``clk``      0.941 ns            10 ns        the data-link side, at the notch
+   ``ring_clk`` 4.0 ns              10 ns        the configuration ring, asynchronous
+   ============ =================== ============ ==================================
+
+Two modes are signed off. In functional mode ``scan_en`` is 0, and in shift
+mode it is 1. No capture mode is signed off. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold
+uncertainty and 5% OCV. The only crossings between ``clk`` and ``ring_clk``
+are the reset synchronizers and the ring node's request and acknowledge
+handshake.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a
+two-stage synchronizer in its own domain and then drives synchronous resets
+through registers. The slice receives a registered reset on its own ``rst_n``
+pin and registers it again inside the pin. No register uses an asynchronous
+reset, because ASAP7's scan flops have none, so a reset acts only while its
+clock runs. Clock gates in front of registers that have a reset are enabled
+while the reset is asserted.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A synchronizer delays both edges of a reset alike, so its latency does not
+shorten the reset. The length that counts is the time in which every
+register, every transfer between units and the handshake across the clock
+domains must be cleared together. The asynchronous edge adds up to one cycle
+of phase.
+
+.. list-table:: What a core reset must clear
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - length
+   * - phase of the asynchronous edge
+     - 1 ``clk``
+   * - skew of the distribution (top register, slice pin register, slice fanout register)
+     - 2 ``clk``
+   * - one edge with every core register in reset, which clears the pipelines, credits, landing FIFOs, broadcast and register bus at once
+     - 1 ``clk``
+   * - core total
+     - 4 ``clk``
+   * - ring side's copy of the core reset through its synchronizer (phase and two stages)
+     - 3 ``ring_clk``
+   * - ring node answers status 1 and drops its request flag
+     - 1 ``ring_clk``
+   * - ring copy's distribution register
+     - 1 ``ring_clk``
+   * - the low request passes the core's synchronizer before the core leaves reset
+     - 3 ``clk``
+   * - crossing total
+     - 5 ``ring_clk`` and 3 ``clk``
+
+The acknowledge flag is cleared by the core reset itself, and the ring
+side's synchronizer sees it low within 3 ``ring_clk`` cycles, in parallel with
+the terms above. ``rst_n`` low for 32 ``clk`` and 8 ``ring_clk`` cycles
+(interface document, section Resets) leaves 28 ``clk`` cycles of margin in the
+core and about 2 ``ring_clk`` cycles on the crossing. In functional mode the
+``ring_clk`` term is the longer (32 ns against 30.1 ns). ``ring_clk`` must
+run during a core reset.
+
+.. list-table:: What a ring reset must clear
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - length
+   * - phase of the asynchronous edge
+     - 1 ``ring_clk``
+   * - distribution to the ring node
+     - 1 ``ring_clk``
+   * - request flag cleared, seen low by the core's synchronizer
+     - 3 ``clk``
+   * - an access that the core has already taken completes (register bus acknowledge within 4 cycles and the pin registers), then the core drops its acknowledge
+     - 8 ``clk``
+   * - total
+     - 2 ``ring_clk`` and 11 ``clk``, about 5 ``ring_clk``
+
+The low acknowledge must be at the ring side's synchronizer before the ring
+side leaves reset, so that the first request after the reset starts from an
+idle handshake. ``ring_rst_n`` low for 8 ``ring_clk`` cycles leaves about 3
+cycles of margin.
+
+After ``rst_n`` rises, every slice is out of reset within 6 ``clk`` cycles,
+and the readies and ``dl_rx_enable`` rise once every slice and the broadcast
+path are out of reset. The ring side's copy of the core reset falls within 5
+``ring_clk`` cycles of ``rst_n`` rising (its synchronizer and distribution),
+and until then the ring node keeps answering status 1.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+.. table:: Reset of one domain
+
+   =============== ===========================================================
+   reset           effect
+   =============== ===========================================================
+   ``rst_n``       a link reset. ``dl_rx_enable`` falls within 4 cycles, the
+                   readies fall, and half-flits in the pipelines, landing
+                   FIFOs and receive store are lost. The transmit bases,
+                   pointers and valid bits and the receive mirror are
+                   cleared. The ring keeps forwarding, and requests for this
+                   node get status 1.
+   ``ring_rst_n``  the core runs on. The ring node and the ring side of the
+                   crossing are cleared and packets arriving meanwhile are
+                   lost. An access that the core had already taken completes
+                   in the core (a write takes effect) and its reply is lost.
+   both            either order and any overlap. Each must meet its own
+                   minimum length, and from power-up both clocks must run for
+                   that length.
+   =============== ===========================================================
+
+A core reset clears this port's receive mirror, so the link partner's
+transmit cache must be reset with it. ``dl_rx_enable`` carries that. While it
+is low the data-link layer delivers no half-flit and no verdict, after it
+rises delivery starts with the first half of a whole flit, and its fall is
+a link reset. The receive interface cannot refuse a flit, so without this
+signal a flit delivered during the reset would leave a record missing and
+every later verdict would apply to the wrong flit. The transmit cache of
+this port is cleared as well, but its partner's mirror needs no reset. After
+the reset every way is invalid, so the first request on each stream is sent
+with its full address and rewrites the partner's mirror way before any
+compressed slot names it. A compressed slot that names an invalid mirror way
+is a protocol error (interface document, section Data-link receive).
+
+Transmit pipeline
+-----------------
+
+Edges are counted from E0, the edge at which the fabric handshake completes
+and the header enters the slice's input register.
+
+.. table:: Transmit edges
+
+   ====== =================================================================
+   edge   work
+   ====== =================================================================
+   E0     header in the input register of ``mel_fab_if``
+   E1     way SRAMs capture the read address ``stream[5:0]`` (data about
+          240 ps later, the typical 218 ps with a 10% derate, estimate)
+   E2     per-way differences and range checks registered, over the SRAM data
+          or a bypassed base
+   E3     way chosen, slot encoded, SRAM write issued (written at E4), valid
+          bit and round-robin pointer updated, slots written into the slot FIFO
+   E4     open half-flit merged with the slots taken at this edge, pushed on
+          ``sp_tx_*`` when the push rule and a credit allow
+   E5     landing FIFO in the top captures the half-flit
+   E6     arbiter loads the ``dl_tx_*`` output register
+   E7     the data-link layer takes the half-flit (``dl_tx_ready`` high)
+   ====== =================================================================
+
+E0 to E3 never stall. The readies are driven from the slot FIFO's free space,
+so no SRAM read has to be held and no bypass distance is stretched.
+
+Same-stream hazards
+~~~~~~~~~~~~~~~~~~~
+
+Every request is looked up against the bases left by all earlier requests of
+its slice (interface document, section Address compression). The new base is
+always the request's own line, so no bypass carries a computed sum.
+
+.. table:: Distance between two requests on one stream
+
+   ========== ============================================ ==========================
+   distance   where the later request reads the base       mechanism
+   ========== ============================================ ==========================
+   1          its E2 coincides with the earlier E3         E2 also compares against
+                                                           the earlier line, and E3
+                                                           substitutes that result
+                                                           for the way it used
+   2          its E1 read precedes the write (E4)          E2 bypasses the registered
+                                                           way and line
+   3          its E1 read and the write share one edge     same bypass, so the SRAM's
+                                                           read-during-write is unused
+   4 or more  SRAM data                                    none
+   ========== ============================================ ==========================
+
+The round-robin pointer and the valid bits are flops read at E3, so two misses
+at distance 1 take successive victims. The receive decoder has the same
+hazard and the same structure. There, the adder's result is fed back to a
+same-stream, same-way request one cycle behind, and distances 2 and 3 are
+bypassed over the mirror SRAM data.
+
+Slot FIFO and ready rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every edge both readies for the next edge are set when
+
+    F − 2r − p ≥ 3
+
+where F is the slot FIFO's free space after this edge's write and take, and
+r and p are the requests and responses accepted at this edge and at the two
+edges before it (the headers between E0 and E3). A request counts as two
+slots because its kind is chosen only at E3. The 3 reserves room for the
+request and response that the readies may admit at the next edge. Because the
+readies rise only while this holds, the FIFO never overflows, however long
+the packer is held. A rule that also counts the slots that the next edge is
+certain to move into the open half-flit, or that keeps the response's slot
+apart from the request's, gives the same guarantee.
+
+The depth follows from the reserve and from what the packer leaves behind at
+full rate:
+
+- Reserve: four edges of headers (E0 to E3) at three slots each, 12 slots.
+- Residue: after each edge the FIFO holds the slots written at that edge (at
+  most 3) and at most one response left over when its request filled the
+  half-flit, 4 slots.
+
+12 + 4 = 16 slots. With one request and one response every cycle, F − 2r − p
+is then exactly 3, so the readies never fall. The residue bound needs the
+packer's fit test to look at the header being written at this edge when the
+FIFO is empty. Without that look-ahead a whole pair is left behind at some
+edges, the residue reaches 6, and under the plain rule above the readies fall
+in one cycle of eight (875 headers per kcycle).
+
+Credit loop and landing depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Credit round trip
+
+   ======= ==============================================================
+   edge    event
+   ======= ==============================================================
+   P       the slice pushes and spends a credit
+   P+1     the landing FIFO captures the half-flit
+   P+2     the arbiter passes it to the output register at once (no other
+           slice waiting), and the top's credit register is set
+   P+3     the slice's ``sp_tx_credit`` input register holds the credit
+   P+4     the push decision counts it (counter plus input register)
+   ======= ==============================================================
+
+The round trip is T = 4 cycles, so a slice with D landing entries can push at
+most D/T half-flits per cycle. A slice alone must sustain one full-address
+request and one response per cycle, three slots. Pairs of two slots stay in
+one half-flit, so a half-flit carries at most two such request and response
+pairs (six slots), and the slice needs one push every two cycles. With D = 2
+that rate still holds, but a partial half-flit then waits until both credits
+are home and the latency reaches 11 cycles. D = 3 gives 0.75 pushes per
+cycle, which leaves room for the early push below and keeps the latency
+within the limit. It is the smallest depth that meets both. The slice starts
+with three credits.
+
+Push rule
+~~~~~~~~~
+
+At each edge the packer takes whole headers from the slot FIFO, in order,
+while they fit in the open half-flit, and pushes the result when a credit is
+available and one of these holds:
+
+- the half-flit is full,
+- the next header (at the FIFO head, or being written at this edge) does not
+  fit,
+- it holds a header and at least two credits are available.
+
+With one request and one response per cycle the steady state is a push of six
+slots every two cycles, with the available credits alternating between one
+and two. The slice then accepts 1000 requests and 1000 responses per kcycle
+and uses 500 of the 750 half-flit pushes per kcycle that its credits allow.
+Pushing on any credit would also sustain that rate at a round trip of exactly
+four cycles, but falls to 900 per kcycle if the round trip grows to five. The
+two-credit rule keeps the rate at five, at one more cycle of latency.
+
+A partial half-flit waits only while fewer than two credits are available.
+The credit spent at the push before the last one then returns at most three
+edges after the last push, and the header entered the open half-flit after
+that push, so no header waits there more than two cycles.
+
+Transmit latency
+~~~~~~~~~~~~~~~~
+
+.. table:: Uncontended transmit latency, in cycles from E0
+
+   ============================ ==========================
+   case                         output register loaded
+   ============================ ==========================
+   header sent at once          6 (E6)
+   header held two cycles       8
+   limit                        9
+   ============================ ==========================
+
+The interface document counts latency to the edge that puts the half-flit on
+``dl_tx_*``, which is the edge that loads the output register. The design
+gives 6 cycles with one header in flight and at most 8 when the push rule
+holds a slot for two cycles, one cycle inside the limit. The workload run's
+``tx_latency_max_cycles`` phase has one header in flight, so it is expected to
+read 6. Under contention a landing entry waits for the arbiter, and the
+latency is not bounded by this limit.
+
+Receive pipeline
+----------------
+
+.. table:: Receive edges
+
+   ========= ================================================================
+   edge      work
+   ========= ================================================================
+   R0        the top's input register takes ``dl_rx_*``
+   R1        the broadcast register drives ``sp_rx_*`` of all four slices:
+             the per-slice valid (header half-flit and control bits 22:21),
+             the flit-end strobe (``dl_rx_last`` of any half-flit), kinds,
+             slots and the verdict
+   R2        the slice's input registers
+   R3        the store writes the entry of this slice's half-flit, and at a
+             flit end queues the flit's record (zero, one or two entries)
+   R2 + 4    the flit's verdict is in the slice's input register, four
+             cycles after its second half
+   R3 + 4    the verdict takes the oldest record, and a good verdict releases
+             its entries while a bad one marks them skipped
+   D1        the decoder takes up to one request and one response from the
+             two oldest released entries, and the mirror SRAMs capture the
+             read address
+   D2        base selected (SRAM data, bypass or fed-back sum), line rebuilt,
+             protocol errors found
+   D3        mirror write issued, headers loaded into ``fab_rx_*``
+   ========= ================================================================
+
+A verdict that finds no record sets ``STATUS.verdict`` and is ignored.
+Skipped entries leave the store when they reach its head, without decoding.
+The decoder takes slots in slot order within each class and can finish a
+request and a response that are split over two entries in one cycle, so it
+drains one request and one response per cycle, the sender's peak rate.
+
+Receive store depth
+~~~~~~~~~~~~~~~~~~~
+
+The store holds entries awaiting their verdict and released entries
+awaiting the decoder.
+
+- Verdict window. An entry is written one edge after the input register,
+  and its verdict is applied four edges after the flit's second half reached
+  the input register. The entry of a second half therefore waits 5 edges and
+  that of a first half 6. At one half-flit per cycle at most 6 entries wait
+  for verdicts.
+- Burst. Beyond its steady stream, a conforming sender can hold its output
+  register and its three landing entries (four half-flits, which leave at one
+  per cycle once the link serves that slice), its open half-flit, and a full
+  slot FIFO of 16 slots (at least three more half-flits), 8 half-flits in all.
+  The decoder drains exactly the sender's sustained rate, so these 8 entries
+  stay in the store for as long as the sender keeps sending at that rate.
+- Stream. The steady stream keeps up to 2 entries at the decoder, the one
+  being decoded and the one behind it.
+
+6 + 8 + 2 = 16 half-flit entries. When every entry is taken, an arriving
+half-flit is dropped, ``STATUS.overflow`` is set, and its flit's record still
+takes its verdict, so later verdicts stay in step.
+
+Arrival bound
+~~~~~~~~~~~~~
+
+The store depth holds only while the link partner behaves as a conforming
+sender, which the interface document (section Data-link receive) states as a
+bound of 3n + 35 slots of one slice in any n cycles. A conforming sender holds
+at most 51 slots of one slice: 16 in its slot FIFO and pipeline (by its ready
+rule), 7 in its open half-flit, 21 in its landing entries and 7 in its output
+register. A header that it accepts inside a window of n cycles leaves no
+earlier than 7 cycles later, and it accepts at most three slots per cycle. So
+at most 3(n − 7) + 51 = 3n + 30 slots of one slice leave it in any n cycles,
+within the bound of 3n + 35 (five half-flits of seven slots). A conforming
+sender also accepts at most one request and one response per cycle, which is
+what the decoder drains. The slot bound alone does not say this. Three slots
+per cycle made only of full-address requests (1.5 requests a cycle) would
+obey it and still outrun the decoder by half a request a cycle.
+
+The bound counts slots of bad flits too. A replay resends the bad flit and
+those after it with their original spacing, taking link cycles that new
+traffic would have used, so the replayed stream obeys the same bound. A
+replay that closed the gaps between half-flits would deliver up to twice the
+sender's rate for the length of the replay buffer and overflow the store.
+
+Address compression
+-------------------
+
+The compression rule, the slot formats and the receiver's protocol errors are
+those of the interface document (sections Headers and slots, Address
+compression and Data-link receive). Each side of a slice holds ``WAYS`` way
+SRAMs, one way each, addressed by ``stream[5:0]``, with the 51-bit line in bits
+50:0 of the word. The valid bits (``WAYS`` x 64 on each side) and the
+transmit side's 64 round-robin pointers are flops with a synchronous reset, so
+a core reset clears the cache at once and no lookup ever reads an unwritten
+word as valid. The receiver applies the same update from the slot alone and
+keeps no pointer. ``CTRL.compress`` at 0 forces full-address slots, and the
+victim rule and the base update still apply.
+
+The rule and the replay behaviour are model-checked by ``make model``.
+``messages.m`` covers the sender cache, the data-link layer's go-back-N replay
+with good and bad verdicts, the receive store's records and the mirror.
+``pipeline.m`` covers the slice pipelines cycle by cycle, with the SRAM
+latencies, the bypasses, the slot FIFO, the credits and the landing FIFO
+stated here.
+
+Top and spine
+-------------
+
+The top holds no register on the fabric ports. Each fabric port passes
+through one buffer between the die edge and the slice pin.
+
+- Transmit arbiter. Each slice has a landing FIFO of three entries, placed
+  beside that slice's spine pins, which captures ``sp_tx_*`` at the edge after
+  the push. The round-robin arbiter stands near the inner corner of the L with
+  the ``dl_tx_*`` output register. It fills the control slot (kinds, slice
+  index, zeros). An entry captured at one edge can be taken at the next, so
+  four saturated slices fill every cycle. When an entry passes to the output
+  register, a registered one-cycle ``sp_tx_credit`` goes back to its slice.
+  The arbiter's pop and each FIFO's read pointer form a single-cycle loop
+  across the spine, up to about 330 um long for ``u_slice3``, so the FIFO's
+  read mux and the arbiter's select are kept to one level each.
+- Receive broadcast. The input register at ``dl_rx_*`` and the broadcast
+  register stand near the inner corner. The broadcast register drives the
+  same data to all four slices and the valid only to the named one. Nothing is
+  taken while the core domain is in reset or ``dl_rx_enable`` is low.
+- Ring head. The ring node runs on ``ring_clk`` at the spine's north end,
+  forwards other nodes' packets two edges after arrival, and serves its own
+  requests through a four-phase request and acknowledge handshake into the
+  core domain. Address, write data and type, and the core's read data and
+  status, wait in holding registers without reset. Each is held stable while
+  the handshake crosses and is sampled only after the synchronized request or
+  acknowledge. The ring carries one access at a time (interface document,
+  section Configuration ring), so the crossing needs no queue.
+- Register bus. ``mel_cfg_bus`` decodes the target, serves the top's own
+  registers, and drives ``sp_cfg_*`` of the slices, which acknowledge within
+  four cycles. It is placed near the middle of the spine.
+- Reset control. ``mel_reset_ctrl`` holds the synchronizers and the registered
+  reset distribution of both domains and the ring side's synchronized copy of
+  the core reset. ``dl_rx_enable`` comes from a register that is low while
+  the core domain is in reset.
+
+Floorplan
+---------
+
+The outline is an L, the bounding box less a notch at the southeast corner
+that the data-link and FEC block fills. The notch is a hard placement
+blockage and a routing obstruction on every layer, and carries no power grid.
+The figures below are the first estimate, with the slice at 75 by 160 um.
+They are recomputed from the slice outline that the first synthesis sets.
+
+::
+
+   x (um)      0 10                       85  95        125                         210  225
+   y = 520     +--------------------------------------------------------------------------+
+               |   fab0_* and ring ports on the north edge                                |
+   y = 510     |  +------------------------+   +---------+  +------------------------+    |
+               |  | u_slice1               |   |         |  | u_slice0               |    |
+               |  |    N                   |   |  spine  |  |    FN                  |    |
+               |  |                        |   |         |  |                        |    |
+   y = 350     |  +------------------------+   |         |  +------------------------+    |
+               |                               |         | arbiter, dl_tx_* pins          |
+   y = 340     |  +------------------------+   |         |                                |
+   y = 330     |  |                        |   |         +--------------------------------+
+               |  | u_slice2               |   |         |  notch: data link and FEC      :
+               |  |    FS                  |   |  spine  |  100 x 330 um, no grid         :
+   y = 180     |  +------------------------+   |         |                                :
+   y = 170     |  +------------------------+   |         |  dl_rx_*, clk on its west edge :
+               |  | u_slice3               |   |         |  near the inner corner         :
+               |  |    N                   |   |         |                                :
+               |  |                        |   |         |                                :
+   y = 10      |  +------------------------+   |         |                                :
+   y = 0       +-----------------------------------------+................................:
+               fab1_* to fab3_* ports on the west edge beside their slices
+
+.. table:: Derived sizes (first estimate)
+
+   ======================== ============== ========================================
+   item                     size           arithmetic
+   ======================== ============== ========================================
+   slice                    75 x 160 um    from the planned cell count, to be
+                                           resized
+   die width                225 um         10 margin + 75 + 10 channel + 30 spine
+                                           + 10 channel + 75 + 10 channel + 5
+   die height               520 um         10 margin + 3 x 160 + 2 x 10 channels
+                                           + 10 margin
+   bounding box             117,000 um2    225 x 520
+   notch                    33,000 um2     x 125 to 225, y 0 to 330, 28% of the
+                                           box
+   L                        84,000 um2     117,000 − 33,000
+   slices                   48,000 um2     4 x 12,000, 57% of the L
+   ======================== ============== ========================================
+
+For a slice of W by H um the same margins and channels give a die of
+(2W + 75) by (3H + 40) um and a notch of (W + 25) by (2H + 10) um.
+
+Margins and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Every top port needs a buffer, and no slice may touch the die boundary. The
+west and north margins of 10 um hold the port buffers of the fabric and ring
+ports. The west edge carries 3 x 294 fabric ports over 480 um and the north
+edge 294 fabric ports above ``u_slice0`` and 136 ring ports at the spine's
+north end. Their buffers need about 150 um2 of the 7,000 um2 of margin. The
+south margin keeps ``u_slice3`` off the die edge. ``u_slice0`` is mirrored
+(FN), so its fabric pins face east. The 10 um channel east of it takes
+their 294 nets to the north edge. It offers about 640 vertical tracks on M3,
+M5 and M7, and M6 and M7 over the slice are free as well, because the slices
+route only to M5. The channels between slices and beside the spine are plain
+and 10 um wide, within the 12 um allowed.
+
+The spine is 30 um wide over the full height. It holds the landing FIFOs
+beside their slices, the arbiter, the receive registers and the core reset
+synchronizer near the inner corner, the register bus near the middle, and the
+ring head with the ring reset synchronizer at the north end. Its long buses
+(four transmit buses of 469 bits towards the corner and the 473-bit broadcast
+away from it) route on M6 and M7 over the spine and the slices.
+
+Arrangement and the stated deviation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_slice1`` (N) and ``u_slice0`` (FN) are a mirrored pair about the spine.
+The notch leaves room for only one slice east of the spine, so ``u_slice2``
+(FS) and ``u_slice3`` (N) form the second mirrored pair, about the channel
+between them. This departs from two pairs about the spine. Two slices east
+of the spine would stand above the notch, which makes the east column
+10 + 160 + 10 + 160 + 10 = 350 um tall over it. Keeping the notch's 33,000 um2
+at its width of 100 um then needs a die of 225 x 680 um (153,000 um2, 31%
+more), and keeping the notch a quarter of the box needs a notch 450 um tall
+and a die of 225 x 800 um (180,000 um2, 54% more). Either way the space west
+of the spine beside the notch stays empty. The compact L is kept.
+Mirrored pin order is still met, by ``u_slice2`` (FS, spine pins reversed top
+to bottom) and ``u_slice0`` (FN, pins facing east), and ``u_slice3`` remains
+the far slice, up to about 350 um from the inner corner.
+
+Pins
+~~~~
+
+.. list-table:: Top ports by edge
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ports
+     - position
+   * - ``fab1_*``, ``fab2_*``, ``fab3_*``
+     - west edge, beside their slices
+   * - ``fab0_*``
+     - north edge, above ``u_slice0``
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - north edge, at the spine's north end
+   * - ``dl_tx_*``
+     - the notch's north edge, from the inner corner eastwards
+   * - ``dl_rx_*``, ``dl_rx_enable``, ``clk``, ``rst_n``
+     - the notch's west edge, from the inner corner southwards
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - beside the chains they serve, timed in shift mode only
+
+The slice has its 294 fabric pins on its west edge and its 1019 spine pins on
+its east edge, on M4, with ``clk`` and ``rst_n`` at the middle of the east
+edge. The fabric pins stand within the northern 70 um of the west edge (a
+pitch of about 0.24 um), which the fabric budget below requires. Inside the
+slice the four transmit way SRAMs stand in one column and the four receive way
+SRAMs in another, pins facing their logic, with room for hold buffers at the
+SRAM pins.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers on the port
+paths. Every slice port is registered directly inside its pin, so the slice
+needs little of the cycle, and the budgets give most of it to the top's
+routes.
+
+Wire estimate. At SS a BUFx4 drives about 1.6 kOhm with about 20 ps of its own
+delay, and a BUFx12 about 0.55 kOhm. The platform's RC values for M4 to M7 are
+12 to 20 Ohm/um and 0.15 to 0.19 fF/um. Repeated every 100 to 150 um, a stage
+of M4 with BUFx4 costs about 72 ps per 100 um and one of M7 with BUFx12 about
+37 ps. The budgets use 0.55 ps/um for the top's routes (estimate).
+
+.. list-table:: Slice budgets from the longest top-level route of any placement
+   :header-rows: 1
+   :widths: 14 32 10 44
+
+   * - slice ports
+     - longest route
+     - budget
+     - arithmetic
+   * - ``fab_*`` in and out
+     - ``u_slice0``, north-edge port to the lowest fabric pin, 10 + 70 + 10 um
+     - 560 ps
+     - 470 top budget + 25 port buffer + 0.55 x 90 um route + 5% OCV + 10 ps clock imbalance = 558
+   * - ``sp_*`` in
+     - ``u_slice3``, broadcast register at the inner corner to its lowest spine pin, 30 + 320 um
+     - 450 ps
+     - 45 clock-to-output + 25 fanout buffer + 0.55 x 350 + 5% OCV + 10 imbalance = 286, leaving 164 ps (about 300 um) for detours
+   * - ``sp_*`` out
+     - ``u_slice3``, ``sp_cfg_*`` to the register bus, about 250 um
+     - 450 ps
+     - 0.55 x 250 + 15 setup + 5% OCV + 10 imbalance = 170
+
+The fabric routes of ``u_slice1`` to ``u_slice3`` cross only the 10 um
+margin. Landing FIFOs and credit registers stand beside their slice's pins,
+so ``sp_tx_*`` and ``sp_tx_credit`` are short in every placement. With the
+fabric pins spread over the whole west edge, the route of ``u_slice0`` would
+grow to about 180 um and need a budget of about 610 ps. The slice keeps at
+least 941 − 560 − 30 = 351 ps for its side of a fabric path and 461 ps for a
+spine path. Minimum budgets are 0 ps. The data-link budget of 330 ps and the
+ring budget of 1.8 ns apply at the top's own registers beside those pins and
+do not reach the slice. The project's skew script checks every placement
+against these budgets on the flat timing.
+
+Clocking
+--------
+
+``clk`` enters at the notch's west edge near the inner corner and runs along
+the spine to the four slices' clock pins and to the top's registers.
+
+.. list-table:: Insertion-delay targets at SS (estimate)
+   :header-rows: 1
+   :widths: 35 12 53
+
+   * - path
+     - target
+     - arithmetic
+   * - slice clock pin to slice registers
+     - 250 ps
+     - root and trunk to the slice's centre 50, three buffer levels for about 13,000 sinks 120, clock gate 50, leaf 20 = 240
+   * - top clock port to each slice's clock pin, all four equal within 10 ps
+     - 150 ps
+     - trunk to ``u_slice3``'s pin (about 260 um) at 0.4 ps/um on M6 and M7 = 104, root and branch 30 = 134
+   * - top clock port to the top's registers
+     - 400 ps
+     - 150 + the slice's insertion as its timing view gives it
+
+The top's registers are balanced to the slices' registers, so the mean
+arrival that the budgets count from is one figure for both levels. The top
+is balanced against the routed slice's views, and the SRAMs' clock pins hang
+on the register tree, not on a separate macro tree. At FF both levels use the
+same cells and scale alike. Flat timing at SS and FF checks the balance, and
+hold inside the slice keeps about 6 ps of margin for the flat view. Clock
+gates stand on the open half-flit, the receive store, the landing FIFOs and
+the configuration registers, each with its test enable on ``scan_en``.
+``ring_clk`` has a small tree of its own at the spine's north end and is not
+balanced to ``clk``.
+
+Power
+-----
+
+Slices route M1 to M5, with rails on M1 and M2 and straps up to M5, and
+present M5 supply pins. The top's grid runs on M8 and M9 over the L with via
+stacks to the slices' M5 straps and to the spine's rails. The notch has none.
+
+.. table:: Static IR drop per rail (VDD and VSS)
+
+   ====== ========= ========= ========================================
+   level  limit     at TT     from
+   ====== ========= ========= ========================================
+   slice  1%        7 mV      its M5 supply pins to its cells
+   top    2%        14 mV     the bumps to the slices' pins and the
+                              top's cells
+   whole  3%        21 mV     the two add, since the drops are in series
+   ====== ========= ========= ========================================
+
+.. table:: Power in functional mode at TT (estimate)
+
+   =============================== ========== =================================
+   item                            power      basis
+   =============================== ========== =================================
+   SRAMs                           48 mW      32 x 1.5 mW
+   flop clocking                   30 mW      about 60,000 flops at 0.85 fJ a
+                                              cycle, half of them gated most
+                                              of the time
+   clock tree and logic            40 mW      estimate
+   total                           about      about 170 mA on each rail at
+                                   120 mW     0.7 V, 1.4 W/mm2 over the L
+   =============================== ========== =================================
+
+Each slice takes about 27 mW (12 mW of SRAMs). The workload run gives the
+activity that replaces these estimates at sign-off.
+
+Bumps. The top is fed from a regular array of bumps on M9 over the L (a
+proposal that the layout confirms). Each rail has bumps on a 50 um pitch,
+VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, so that
+the nearest bump of the other rail is 35 um away. Pads are 16 by 16 um, and
+each bump is given to the sign-off as the points where M9 straps cross under
+its pad. Bumps whose pad would overlap the notch are left out, which leaves
+26 VDD and 28 VSS bumps on the first-estimate outline, about 6.5 mA each.
+
+Scan
+----
+
+Full scan covers both levels. Each flop becomes an ASAP7 scan flop after the
+floorplan, and the chains are stitched by location after the first global
+placement. Each chain is in one clock domain, so no chain needs a lockup
+latch.
+
+.. table:: Chains
+
+   ============== ======== ====================== ========================
+   level          chains   ports                  flops a chain (estimate)
+   ============== ======== ====================== ========================
+   slice *k*      8        ``scan_in[8k+7:8k]``   about 1,700
+   top, core      3        ``scan_in[34:32]``     about 2,500
+   top, ring      1        ``scan_in[35]``        about 300
+   ============== ======== ====================== ========================
+
+ASAP7's scan flop has only an inverting output, and the stitch connects each
+output straight to the next scan input, so a chain of L flops inverts L
+times. A bit that enters ``scan_in`` leaves ``scan_out`` L edges later,
+inverted when L is odd. The stitch writes each chain's length and order to
+its report, and the scan shift simulation takes L from there. No chain ends
+on the first stage of a synchronizer. A first stage is always followed in its
+chain by another flop. Chains shift at 100 MHz in shift mode. The longest top
+chain then loads in about 25 us.
+
+Budgets
+-------
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - item
+     - slice
+     - top
+     - whole
+   * - cells (estimate)
+     - 24,000 planned
+     - 15,000 own, up to 18,000 with port buffers and landing FIFOs
+     - 111,000 planned
+   * - flops (estimate)
+     - about 13,400
+     - about 7,700
+     - about 61,000
+   * - SRAMs
+     - 8
+     - none
+     - 32
+   * - cells ceiling (limit)
+     - 48,000
+     - 30,000
+     -
+   * - IR drop per rail
+     - 1%
+     - 2%
+     - 3%
+   * - routing layers
+     - M1 to M5
+     - M1 to M7, M8 and M9 for power
+     -
+   * - SLVT share
+     - at most 25%
+     - at most 25%
+     -
+   * - starting utilization
+     - 52%
+     -
+     -
+
+.. table:: Slice flops by unit (estimate from the register widths)
+
+   ======================= ======= =============================================
+   unit                    flops   main groups
+   ======================= ======= =============================================
+   ``mel_fab_if``          300     input registers, readies, receive outputs
+   ``mel_tx_compress``     930     two header stages, compare results, bypass,
+                                   256 valid bits, 64 pointers
+   ``mel_tx_pack``         2,020   16-slot FIFO, open half-flit, ``sp_tx_*``
+   ``mel_rx_store``        8,060   input registers, 16 entries of 469 bits,
+                                   records
+   ``mel_rx_decode``       1,820   two heads, stages, 256 valid bits, bypass
+   ``mel_slice_regs``      270     pin registers, six counters
+   ======================= ======= =============================================
+
+The receive store alone holds 7,504 flops. At 0.36 um2 a scan flop, the
+slice's flops take about 4,900 um2, while the first-estimate outline holds
+6,240 um2 of cells and SRAMs at 52%, of which the eight SRAMs (8.36 by 28 um
+each) take 1,870. With the logic and the hold buffers at the SRAM pins, a
+slice is expected to need about 16,000 um2 at 52% rather than 12,000
+(estimate). ``WAYS`` moves a slice by two SRAMs and about 1,000 cells
+(estimate) a way, so it is set after trial synthesis to come nearest the
+planned size, and the outline follows the synthesis.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The cell, flop, macro and Vt counts of the first synthesis of each level, the
+``WAYS`` chosen from them and the slice outline derived from them are
+recorded in the runs.
