@@ -347,7 +347,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 asynchronous, active low, and are synchronized inside the block. Every
-register is reset synchronously.
+control register is reset synchronously. Wide data registers (header
+pipelines, landing and store entries, and the holding registers of the ring
+crossing) have no reset, and every output is still zero after reset.
 
 .. table:: Resets
 
