@@ -242,8 +242,10 @@ arriving half-flit is dropped whole and ``STATUS.overflow`` is set.
 
 Protocol errors at the receiver. A compressed slot that names a way that is
 invalid in the mirror or not below ``WAYS``, a reserved kind, or a
-full-address pair that is split or ends at slot 7 is dropped and sets
-``STATUS.protocol``. No header leaves for it and the mirror is unchanged.
+full-address pair that is split or starts at slot 7 is dropped and sets
+``STATUS.protocol``. No header leaves for it and the mirror is unchanged. A
+full-address request that names a way not below ``WAYS`` carries its whole
+address, so it is delivered, and no way is updated.
 A verdict with no flit waiting for it sets ``STATUS.verdict`` and is ignored.
 
 Configuration ring
