@@ -1,0 +1,70 @@
+{
+  "top": "mel_slice",
+  "files": [
+    "rtl/mel_clock_gate.sv",
+    "rtl/mel_way_ram.sv",
+    "rtl/mel_fab_if.sv",
+    "rtl/mel_tx_compress.sv",
+    "rtl/mel_tx_pack.sv",
+    "rtl/mel_rx_store.sv",
+    "rtl/mel_rx_decode.sv",
+    "rtl/mel_slice_regs.sv",
+    "rtl/mel_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mel_tb",
+    "files": [
+      "rtl/mel_sync.sv",
+      "rtl/mel_tx_arb.sv",
+      "rtl/mel_rx_bcast.sv",
+      "rtl/mel_ring_node.sv",
+      "rtl/mel_cfg_bus.sv",
+      "rtl/mel_reset_ctrl.sv",
+      "rtl/mel_top.sv",
+      "tb/mel_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mel_ref.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_hdr_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,17 @@
+source $::env(FLOW_COMMON)/kit.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+
+open_stage
+
+set swapped [scan_swap scan_en]
+puts "scan flops: [llength $swapped]"
+
+set plain [lmap inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} { $inst getName } else continue
+}]
+if {[llength $plain]} {
+    error "flops without a scan twin: [lrange $plain 0 9]"
+}
+
+report_design_area
+save_stage
