@@ -22,7 +22,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "mel_tb",
@@ -34,6 +34,7 @@
       "rtl/mel_cfg_bus.sv",
       "rtl/mel_reset_ctrl.sv",
       "rtl/mel_top.sv",
+      "tb/mel_tb_pkg.sv",
       "tb/mel_tb.sv"
     ],
     "inc": [],
@@ -43,7 +44,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=b2b +seed=2",
+      "+test=burst +seed=3",
+      "+test=replay +seed=7",
+      "+test=reset_mid +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=crossing +seed=7",
+      "+test=regs +seed=8",
+      "+test=errors +seed=9",
+      "+test=vectors +seed=10",
+      "+test=random +seed=11",
+      "+test=random_resets +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -155,7 +155,10 @@ module mel_slice #(
   logic         bad_flit_event;
   logic         protocol_event;
 
-  mel_rx_store u_rx_store (
+  // half-flit entries of the receive store (specification, section Receive store depth)
+  mel_rx_store #(
+    .ENTRIES (24)
+  ) u_rx_store (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),

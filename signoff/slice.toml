@@ -21,6 +21,20 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 # slice port budgets, derived for the worst of the four placements (specification, section Port budgets)
 [[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
 name = "fab_*"
 modes = ["func"]
 input_ns = [0.0, 0.560]

@@ -1,0 +1,2 @@
+tb/mel_tb_pkg.sv
+tb/mel_tb.sv
