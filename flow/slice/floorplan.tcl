@@ -9,13 +9,32 @@ link_design mel_slice
 read_sdc $::env(STAGE_SDC)
 
 # outline
-# the first synthesis gave 6473 um2 of cells and 12303 flops; their scan twins add 897 um2 and the eight
-# memories 1873 um2, 9243 um2 in all, which fill 52% of a core of 17771 um2 (112.32 x 158.22 um); the height
+# the core holds the cells, with each flop counted as its scan twin, and the way memories at 52%; the height
 # stays that of the plan, and the die is a whole number of 0.432 um steps across (sites and M5 tracks) and
 # of 0.54 um up (row pairs)
-set die_width 114.48
-set die_height 160.38
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set twin_name [regsub {^DFFHQN(x[0-9])} [$master getName] {SDFH\1}]
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin ne "NULL"} {
+        set area [expr {[to_um [$twin getWidth]] * [to_um [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set utilization 0.52
 set margin 1.08
+set die_height 160.38
+set core_width [expr {($cell_area + $macro_area) / $utilization / ($die_height - 2 * $margin)}]
+set die_width [expr {0.432 * ceil(($core_width + 2 * $margin) / 0.432)}]
+puts [format "outline: cells %.0f um2 as scan flops, memories %.0f um2, die %.2f x %.2f um" \
+    $cell_area $macro_area $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
