@@ -1,0 +1,47 @@
+# Melaleuca-TLP: make ci is the test command; make signoff rebuilds every level to GDS and signs it off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 8
+
+include tools/tools.mk
+include flow/slice.mk
+include flow/top.mk
+-include model/model.mk
+
+RTL = $(wildcard rtl/*.sv)
+SIM_MODELS = $(wildcard tb/models/*.sv)
+LEVELS = slice top
+
+.PHONY: help lint check-model bench bench-slice bench-top early ci signoff
+
+help:
+	@echo "make ci        checks of every landing (the test command)"
+	@echo "make signoff   every level from RTL to GDS, then sign-off and the project's own checks"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make lint      lint of the RTL"
+
+# rtl
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module mel_top $(SIM_MODELS) $(RTL)
+
+# reference model
+check-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# testbench, design and lock checks of each level, with mutants
+bench: bench-slice bench-top
+
+bench-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.bench
+
+# constraints and taps of each level before routing
+early: slice-early top-early
+
+slice-early: $(SLICE_BUILD)/5_global_place.def
+	signoff run signoff/slice.toml -j $(JOBS) --early $< --out build/signoff/slice.early
+
+ci: lint check-model bench ci-slice early check-floorplan
+	@echo "CI PASS"
+
+signoff: signoff-slice signoff-top
