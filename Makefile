@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 -include model/model.mk
+include scripts/checks.mk
 
 RTL = $(wildcard rtl/*.sv)
 SIM_MODELS = $(wildcard tb/models/*.sv)

@@ -1,0 +1,107 @@
+SLICE_BUILD ?= build/slice
+TOP_BUILD ?= build/top
+TOOLS_DIR ?= tools
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_BUILD ?= build/checks
+
+include $(TOOLS_DIR)/checks.mk
+
+.PHONY: scan-shift-slice scan-shift-top xcheck vt-share scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad
+
+# $(call timed,command,log,pattern): runs a check, then prints the lines of its log that match and its run time,
+# and ends with the check's status
+define timed
+	@start=$$(date +%s); { $(1); }; status=$$?; grep -h -E '$(3)' $(2); \
+	echo "$@: $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+# $(call must_fail,command,log,pattern,expected): passes only when the check fails, its log shows the expected
+# failure, and every line of it that matches the pattern is that failure
+define must_fail
+	@if { $(1); }; then echo "$@: the check passed a spoiled input"; false; fi
+	@grep -h -E '$(3)' $(2)
+	@grep -q -E '$(4)' $(2) || { echo "$@: the check failed, but not on the spoiled part"; false; }
+	@! grep -E '$(3)' $(2) | grep -v -E '$(4)' || { echo "$@: the check failed on more than the spoiled part"; false; }
+	@echo "$@: the check failed on the spoiled input, as it must"
+endef
+
+# scan shift
+# the kit's cell models (dff.v repeats flops of the sequential file) and the project's model of the way SRAM
+CHECK_CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)) tb/models/fakeregfile_64x64.sv
+SCAN_SHIFT_RESULT = scan shift: (PASS|FAIL)
+SCAN_SHIFT_FAILURE = scan shift: chain on
+SCAN_SHIFT_SLICE_REPORT = $(SLICE_BUILD)/reports/scan_chains.tsv
+SCAN_SHIFT_TOP_REPORT = $(TOP_BUILD)/reports/scan_chains.tsv
+SCAN_SHIFT_SLICES = 0,8,16,24
+
+# $(call scan_shift,folder,design netlist,arguments for the setup): a shell command, 0 when every chain shifts
+scan_shift = mkdir -p $(1) && python3 scripts/scan_shift/prepare.py --netlist $(2) $(3) --out $(1) && \
+	$(call simulation,scan_shift_tb,$(CHECK_CELL_MODELS) $(addprefix $(1)/,netlist.v scan_shift_setup.sv \
+	scan_shift_dut.sv) scripts/scan_shift/scan_shift_tb.sv,$(1)/simulation.log,$(SIM_NETLIST))
+
+SCAN_SHIFT_SLICE_SETUP = --chains $(SCAN_SHIFT_SLICE_REPORT)
+# the top with the slice's netlist linked in, so that its ports 0 to 31 reach through the slices' chains
+SCAN_SHIFT_TOP_SETUP = --netlist $(SLICE_BUILD)/6_scan_stitch.v --clocks clk,ring_clk \
+	--chains $(SCAN_SHIFT_TOP_REPORT) --chains $(SCAN_SHIFT_SLICE_REPORT)@$(SCAN_SHIFT_SLICES)
+
+scan-shift-slice: $(SLICE_BUILD)/6_scan_stitch.odb
+	$(call timed,$(call scan_shift,$(CHECKS_BUILD)/scan_shift_slice,$(SLICE_BUILD)/6_scan_stitch.v,\
+		$(SCAN_SHIFT_SLICE_SETUP)),$(CHECKS_BUILD)/scan_shift_slice/simulation.log,$(SCAN_SHIFT_RESULT)|$(SCAN_SHIFT_FAILURE))
+
+scan-shift-top: $(TOP_BUILD)/6_scan_stitch.odb $(SLICE_BUILD)/6_scan_stitch.odb
+	$(call timed,$(call scan_shift,$(CHECKS_BUILD)/scan_shift_top,$(TOP_BUILD)/6_scan_stitch.v,\
+		$(SCAN_SHIFT_TOP_SETUP)),$(CHECKS_BUILD)/scan_shift_top/simulation.log,$(SCAN_SHIFT_RESULT)|$(SCAN_SHIFT_FAILURE))
+
+# the same on copies with one link cut: the slice's chain 5 and the top's core chain 33
+SCAN_CUT_SLICE = 5 700
+SCAN_CUT_TOP = 33 1200
+
+scan-shift-slice-bad: $(SLICE_BUILD)/6_scan_stitch.odb
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_slice_bad
+	python3 tests/cases/scan_link_cut.py $(SLICE_BUILD)/6_scan_stitch.v $(SCAN_SHIFT_SLICE_REPORT) $(SCAN_CUT_SLICE) \
+		$(CHECKS_BUILD)/scan_shift_slice_bad/cut.v
+	$(call must_fail,$(call scan_shift,$(CHECKS_BUILD)/scan_shift_slice_bad,$(CHECKS_BUILD)/scan_shift_slice_bad/cut.v,\
+		$(SCAN_SHIFT_SLICE_SETUP)),$(CHECKS_BUILD)/scan_shift_slice_bad/simulation.log,$(SCAN_SHIFT_FAILURE),\
+		chain on scan_out\[$(firstword $(SCAN_CUT_SLICE))\])
+
+scan-shift-top-bad: $(TOP_BUILD)/6_scan_stitch.odb $(SLICE_BUILD)/6_scan_stitch.odb
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_top_bad
+	python3 tests/cases/scan_link_cut.py $(TOP_BUILD)/6_scan_stitch.v $(SCAN_SHIFT_TOP_REPORT) $(SCAN_CUT_TOP) \
+		$(CHECKS_BUILD)/scan_shift_top_bad/cut.v
+	$(call must_fail,$(call scan_shift,$(CHECKS_BUILD)/scan_shift_top_bad,$(CHECKS_BUILD)/scan_shift_top_bad/cut.v,\
+		$(SCAN_SHIFT_TOP_SETUP)),$(CHECKS_BUILD)/scan_shift_top_bad/simulation.log,$(SCAN_SHIFT_FAILURE),\
+		chain on scan_out\[$(firstword $(SCAN_CUT_TOP))\])
+
+# four-state run of the rtl from power-up
+XCHECK_SOURCES = $(wildcard tb/models/*.sv) $(wildcard rtl/*.sv) scripts/xcheck/xcheck_tb.sv
+# the rtl's assertions fire before reset in four states, so they stay out of this run
+XCHECK_OPTIONS = $(SIM_RTL) $(SIM_NO_ASSERTIONS)
+XCHECK_LINES = xcheck:
+
+xcheck:
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	$(call timed,$(call simulation,xcheck_tb,$(XCHECK_SOURCES),$(CHECKS_BUILD)/xcheck/simulation.log,$(XCHECK_OPTIONS)),\
+		$(CHECKS_BUILD)/xcheck/simulation.log,$(XCHECK_LINES))
+
+xcheck-bad:
+	@mkdir -p $(CHECKS_BUILD)/xcheck_bad
+	$(call must_fail,$(call simulation,xcheck_tb,$(XCHECK_SOURCES) tests/cases/xcheck_unknown_enable.sv,\
+		$(CHECKS_BUILD)/xcheck_bad/simulation.log,$(XCHECK_OPTIONS)),$(CHECKS_BUILD)/xcheck_bad/simulation.log,\
+		xcheck: [a-z0-9_]+ is,xcheck: dl_rx_enable is unknown)
+
+# slvt share, from the newer of each level's final and placed DEF
+VT_SHARE_LIMIT = 25
+vt_share_defs = $(wildcard $(1)/final.def $(1)/7_place.def)
+vt_share_def = $(if $(call vt_share_defs,$(1)),$(firstword $(shell ls -t $(call vt_share_defs,$(1)))),$(1)/7_place.def)
+
+vt-share: $(SLICE_BUILD)/7_place.odb $(TOP_BUILD)/7_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	$(call timed,python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --report $(CHECKS_BUILD)/vt_share.tsv \
+		--level slice $(call vt_share_def,$(SLICE_BUILD)) --level top $(call vt_share_def,$(TOP_BUILD)) \
+		> $(CHECKS_BUILD)/vt_share.log 2>&1,$(CHECKS_BUILD)/vt_share.log,.)
+
+vt-share-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call must_fail,python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --level spoiled tests/cases/vt_share_bad.v \
+		> $(CHECKS_BUILD)/vt_share_bad.log 2>&1,$(CHECKS_BUILD)/vt_share_bad.log,PASS|FAIL,^spoiled.*FAIL|FAIL at 1 of 1)
