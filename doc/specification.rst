@@ -398,7 +398,7 @@ Receive pipeline
    ========= ================================================================
 
 A verdict that finds no record sets ``STATUS.verdict`` and is ignored.
-Skipped entries leave the store when they reach its head, without decoding.
+Skipped entries are freed at their verdict, without decoding.
 The decoder takes slots in slot order within each class and can finish a
 request and a response that are split over two entries in one cycle, so it
 drains one request and one response per cycle, the sender's peak rate.
@@ -423,9 +423,19 @@ awaiting the decoder.
 - Stream. The steady stream keeps up to 2 entries at the decoder, the one
   being decoded and the one behind it.
 
-6 + 8 + 2 = 16 half-flit entries. When every entry is taken, an arriving
-half-flit is dropped, ``STATUS.overflow`` is set, and its flit's record still
-takes its verdict, so later verdicts stay in step.
+6 + 8 + 2 = 16 half-flit entries by this count. The store is built with 24.
+The count assumes that entries leave in arrival order at the decoder's pace,
+but a half-flit that the push rule sent part full holds a whole entry for a
+few slots, and a bad flit's entries wait for their verdict while later good
+ones drain. Testbench runs with replays and resets (``replay`` seed 7,
+``random_resets`` seeds 6 and 9) overflowed 16 entries while keeping to the
+slot bound below, and pass with 24. The 8 further entries (3,752 flops a
+slice) are the margin that those runs showed, not a derived figure.
+
+When every entry is taken, an arriving half-flit is dropped,
+``STATUS.overflow`` is set, and its flit's record still takes its verdict,
+so later verdicts stay in step. Entries come from a free list, so the entries
+of a bad flit are freed at its verdict rather than at the head of the store.
 
 Arrival bound
 ~~~~~~~~~~~~~
@@ -833,13 +843,13 @@ Budgets
    ``mel_tx_compress``     930     two header stages, compare results, bypass,
                                    256 valid bits, 64 pointers
    ``mel_tx_pack``         2,020   16-slot FIFO, open half-flit, ``sp_tx_*``
-   ``mel_rx_store``        8,060   input registers, 16 entries of 469 bits,
+   ``mel_rx_store``        11,800  input registers, 24 entries of 469 bits,
                                    records
    ``mel_rx_decode``       1,820   two heads, stages, 256 valid bits, bypass
    ``mel_slice_regs``      270     pin registers, six counters
    ======================= ======= =============================================
 
-The receive store alone holds 7,504 flops. At 0.36 um2 a scan flop, the
+The receive store alone holds 11,256 flops in its entries. At 0.36 um2 a scan flop, the
 slice's flops take about 4,900 um2, while the first-estimate outline holds
 6,240 um2 of cells and SRAMs at 52%, of which the eight SRAMs (8.36 by 28 um
 each) take 1,870. With the logic and the hold buffers at the SRAM pins, a
@@ -851,6 +861,22 @@ planned size, and the outline follows the synthesis.
 First synthesis
 ~~~~~~~~~~~~~~~
 
-The cell, flop, macro and Vt counts of the first synthesis of each level, the
-``WAYS`` chosen from them and the slice outline derived from them are
-recorded in the runs.
+.. table:: Trial synthesis of the slice at SS (runs s1 and s2)
+
+   ====== ========================== ======= ======= =======
+   WAYS   receive store entries      cells   flops   SRAMs
+   ====== ========================== ======= ======= =======
+   4      16                         38,220  12,303  8
+   2      16                         36,266  11,936  4
+   ====== ========================== ======= ======= =======
+
+Two ways fewer remove about 2,000 cells and four SRAMs of the 32 that the plan
+gives, so ``WAYS`` stays at 4: it keeps the planned 32 SRAMs, and no value
+from 2 to 6 brings the slice near 24,000 cells, which the receive store alone
+exceeds. The count is over the plan's estimate because of the store's depth,
+not because of the ways. With the store at 24 entries and the timing fixes a
+slice synthesizes to about 42,400 cells and 16,200 flops, under the ceiling
+of 48,000, and the four slices and the top's own 13,200 come to about
+183,000 cells against the planned 111,000 (estimate). The slice outline
+follows the netlist at 52% starting utilization (the slice's floorplan script),
+about 132 by 160 um, and the die grows with it.
