@@ -365,7 +365,9 @@ crossing) have no reset, and every output is still zero after reset.
                                              the crossing
    ============== ========================= ==========================================
 
-Both clocks run during either reset. A core reset alone is a link reset:
+Both clocks run during either reset. Only ``rst_n`` clears the transmit cache and the receive mirror, so a link
+reset that the link partner starts must reach this block as a core reset. A
+core reset alone is a link reset:
 ``dl_rx_enable`` falls, the readies fall, half-flits in flight are lost, and
 the link partner resets its transmit cache. The ring keeps forwarding, and
 requests for this node get status 1 from at most 6 ``ring_clk`` cycles after
