@@ -22,10 +22,18 @@ KIT_SLOW_LIBS = $(foreach vt,$(KIT_VTS),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,
 # flops without a scan twin stay out, so that synthesis maps to DFFHQN and the scan stage can swap every flop
 KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 KIT_SIGNAL_LAYERS = M1-M5
+KIT_FAST_LIBS = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+KIT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
+KIT_FILL_CELLS = $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KIT_CELL_GDS = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the way memories have no layout; sign-off takes them as black boxes
+KIT_EMPTY_CELLS = fakeregfile_64x64
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export FLOW_COMMON = flow/common
 export KIT_PLATFORM = $(PLATFORM_DIR)
-export KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_SLOW_LIBS KIT_DONT_USE KIT_SIGNAL_LAYERS
+export KIT_TECH_LEF KIT_CELL_LEFS KIT_MACRO_LEFS KIT_SLOW_LIBS KIT_DONT_USE KIT_SIGNAL_LAYERS KIT_FAST_LIBS KIT_FILL_CELLS
 
 # content keys
 # a stage runs again when the content of its inputs or its settings changes, not their dates: each key is
@@ -38,7 +46,8 @@ endef
 
 SLICE_COMMON = $(addprefix $(FLOW_COMMON)/,kit.tcl macros.tcl pins.tcl scan.tcl timing.tcl)
 
-.PHONY: FORCE slice-synth slice-place slice-timing ci-slice slice-clean
+.PHONY: FORCE slice-synth slice-place slice-timing slice-cts slice-route slice-finish slice-gds slice-views \
+	slice-signoff ci-slice slice-clean
 
 # synthesis
 $(SLICE_BUILD)/1_synth.key: FORCE
@@ -92,10 +101,72 @@ $(SLICE_BUILD)/equivalence.key: $(SLICE_BUILD)/6_scan_stitch.odb FORCE
 $(SLICE_BUILD)/equivalence/equivalence.log: $(SLICE_BUILD)/equivalence.key
 	$(call equivalence,$(SLICE_TOP),$(SLICE_RTL),$(SLICE_BUILD)/6_scan_stitch.v,$(SLICE_BUILD)/1_synth_stages,$(SLICE_BUILD)/equivalence,$(KIT_SLOW_LIBS),$(TOOLS_DIR)/slice_equivalence.yaml,scan_out)
 
+# clock tree, routing and finish, timed at SS and FF together
+SLICE_BACKEND = 8_cts 9_route 10_finish
+SLICE_INPUT_8_cts = 7_place.odb
+SLICE_INPUT_9_route = 8_cts.odb
+SLICE_INPUT_10_finish = 9_route.odb
+SLICE_PRODUCTS_10_finish = final.odb final.def final.v
+
+define slice_backend_stage
+$(SLICE_BUILD)/$(1).key: $(SLICE_BUILD)/$(SLICE_INPUT_$(1)) FORCE
+	$$(call content_key,$$< flow/slice/$(1).tcl flow/slice/corners.tcl $(SLICE_COMMON) $(SLICE_SDC),$(KIT_SLOW_LIBS) \
+		$(KIT_FAST_LIBS) $(KIT_FILL_CELLS))
+
+$(SLICE_BUILD)/$(1).odb $(addprefix $(SLICE_BUILD)/,$(SLICE_PRODUCTS_$(1))) &: $(SLICE_BUILD)/$(1).key
+	@mkdir -p $(SLICE_REPORTS)
+	$$(call layout,flow/slice/$(1).tcl,$(SLICE_BUILD)/$(1).log,STAGE_SDC=$(SLICE_SDC) STAGE_REPORTS=$(SLICE_REPORTS) \
+		STAGE_IN=$(SLICE_BUILD)/$(SLICE_INPUT_$(1)) STAGE_OUT=$(SLICE_BUILD)/$(1) STAGE_FINAL=$(SLICE_BUILD)/final)
+endef
+$(foreach stage,$(SLICE_BACKEND),$(eval $(call slice_backend_stage,$(stage))))
+
+# gds: the routed DEF with the kit's cell layouts
+SLICE_GDS_INPUTS = flow/slice/merge_gds.py $(KIT_LAYER_TECH) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_CELL_GDS)
+
+$(SLICE_BUILD)/gds.key: $(SLICE_BUILD)/final.def FORCE
+	$(call content_key,$< $(SLICE_GDS_INPUTS),$(KIT_EMPTY_CELLS))
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.key
+	$(KLAYOUT_PYTHON) flow/slice/merge_gds.py --def $(SLICE_BUILD)/final.def --top $(SLICE_TOP) --tech $(KIT_LAYER_TECH) \
+		--lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) --empty '$(KIT_EMPTY_CELLS)' \
+		--out $@ > $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; false; }
+
+# hand-off views: the abstract and one timing view a corner, each corner in a session of its own, from the
+# functional constraints without port drivers
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_CORNERS = ss tt ff
+SLICE_VIEW_LIBS_ss = $(KIT_SLOW_LIBS)
+SLICE_VIEW_LIBS_tt = $(KIT_TYPICAL_LIBS)
+SLICE_VIEW_LIBS_ff = $(KIT_FAST_LIBS)
+SLICE_VIEW_VARIABLES = STAGE_IN=$(SLICE_BUILD)/final.odb STAGE_SDC=$(SLICE_VIEWS)/views.sdc
+
+$(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/final.odb FORCE
+	$(call content_key,$< flow/slice/views.tcl $(FLOW_COMMON)/kit.tcl $(SLICE_SDC) constraints/slice_func.sdc,\
+		$(KIT_SLOW_LIBS) $(KIT_TYPICAL_LIBS) $(KIT_FAST_LIBS))
+
+$(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) &: \
+		$(SLICE_VIEWS)/views.key
+	printf 'set port_drivers 0\nsource constraints/slice_func.sdc\n' > $(SLICE_VIEWS)/views.sdc
+	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ss \
+		VIEW_LIBS='$(SLICE_VIEW_LIBS_ss)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_ss.lib VIEW_LEF=$(SLICE_VIEWS)/$(SLICE_TOP).lef)
+	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/tt.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=tt \
+		VIEW_LIBS='$(SLICE_VIEW_LIBS_tt)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_tt.lib)
+	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/ff.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ff \
+		VIEW_LIBS='$(SLICE_VIEW_LIBS_ff)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_ff.lib)
+
 # targets
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-place: $(SLICE_BUILD)/7_place.odb
 slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE_REPORTS)/timing_$(mode).tsv)
+slice-cts: $(SLICE_BUILD)/8_cts.odb
+slice-route: $(SLICE_BUILD)/9_route.odb
+slice-finish: $(SLICE_BUILD)/final.def
+slice-gds: $(SLICE_BUILD)/final.gds
+slice-views: $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib)
+
+# the whole sign-off of the slice, one run at a time: it takes about half an hour and much memory
+slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.def
+	signoff run signoff/slice.toml
 
 # the gate in continuous integration: through global placement and the scan stitch, then equivalence
 SLICE_GATE_START := $(shell date +%s)

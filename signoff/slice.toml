@@ -19,6 +19,15 @@ sdc = ["constraints/slice_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# shift mode times every port at 30% of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # slice port budgets, derived for the worst of the four placements (specification, section Port budgets)
 [[timing.port]]
 name = "*"
@@ -51,3 +60,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["sp_cfg_wdata[31]", "sp_cfg_wdata[30]", "sp_cfg_wdata[29]", "sp_cfg_wdata[28]", "sp_cfg_wdata[27]", "sp_cfg_wdata[26]", "sp_cfg_wdata[25]", "sp_cfg_wdata[24]", "sp_cfg_wdata[23]", "sp_cfg_wdata[22]", "sp_cfg_wdata[21]", "sp_cfg_wdata[20]", "sp_cfg_wdata[19]", "sp_cfg_wdata[18]", "sp_cfg_wdata[17]", "sp_cfg_wdata[16]", "sp_cfg_wdata[15]", "sp_cfg_wdata[14]", "sp_cfg_wdata[13]", "sp_cfg_wdata[12]", "sp_cfg_wdata[11]", "sp_cfg_wdata[10]", "sp_cfg_wdata[9]", "sp_cfg_wdata[8]", "sp_cfg_wdata[7]", "sp_cfg_wdata[6]", "sp_cfg_wdata[5]", "sp_cfg_wdata[4]", "sp_cfg_wdata[3]"]
+reason = "the slice's writable bits are CTRL bit 0 and the STATUS bits 2:0; the register bus is 32 bits wide for every target"

@@ -56,7 +56,8 @@ set macro_width [to_um [$master getWidth]]
 set macro_height [to_um [$master getHeight]]
 set halo 2.16
 set column_gap 1.08
-set stack_gap [expr {2 * $halo}]
+# the stack pitch is a whole number of 2.16 um steps, so that every memory's pins stay on M4 tracks
+set stack_gap [expr {2.16 * ceil(($macro_height + 2 * $halo) / 2.16) - $macro_height}]
 
 # bottoms on a 2.16 um step keep every macro pin on an M4 track and every macro edge on a row edge
 set column_height [expr {$ways * $macro_height + ($ways - 1) * $stack_gap}]
