@@ -126,23 +126,29 @@ module mel_rx_decode #(
   end
 
   // item select
+  // the data of the first request and of the first response from the cursor
+  // is selected whether or not the run reaches them, because a taken item is
+  // always the first of its class and the data registers matter only with
+  // their valid, so the stop logic stays off the slot multiplexers
+  logic [13:0] first_request;
+  logic [13:0] first_response;
   logic [63:0] select_first;
   logic [34:0] select_second;
-  logic [47:0] select_response;
   logic        select_request;
   logic        select_compressed;
   logic        select_full;
 
+  assign first_request = is_request & ~request_before;
+  assign first_response = is_response & ~response_before;
+
   always_comb begin
     select_first = '0;
     select_second = '0;
-    select_response = '0;
     for (int p = 0; p < REACH; p++) begin
-      select_first = select_first | ({64{take_request[p]}} & slot[p]);
-      select_response = select_response | ({48{take_response[p]}} & slot[p][47:0]);
+      select_first = select_first | ({64{first_request[p]}} & slot[p]);
     end
     for (int p = 0; p < REACH - 1; p++) begin
-      select_second = select_second | ({35{take_request[p] && pair_start[p]}} & slot[p + 1][34:0]);
+      select_second = select_second | ({35{first_request[p]}} & slot[p + 1][34:0]);
     end
   end
 
@@ -178,7 +184,34 @@ module mel_rx_decode #(
     a_full       <= select_full;
     a_first      <= select_first;
     a_second     <= select_second;
-    rx_rsp_hdr   <= select_response;
+  end
+
+  // response data by slot
+  // the store lies far from the fabric pins, and a response crosses to them
+  // through this register and the port register beside the pin
+  // each slot's response field is registered where it is read, cleared unless
+  // it holds the first response, and the slots are merged after the register,
+  // so the long wire can fall in either cycle
+  // slots 1 and 2 of head1 share the registers of those slots of head0
+  logic [47:0] response_data [7];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 7; j++) begin
+      if (j < 2 && first_response[j + 7]) begin
+        response_data[j] <= slot[j + 7][47:0];
+      end else if (first_response[j]) begin
+        response_data[j] <= slot[j][47:0];
+      end else begin
+        response_data[j] <= '0;
+      end
+    end
+  end
+
+  always_comb begin
+    rx_rsp_hdr = '0;
+    for (int j = 0; j < 7; j++) begin
+      rx_rsp_hdr = rx_rsp_hdr | response_data[j];
+    end
   end
 
   // mirror read
@@ -192,15 +225,16 @@ module mel_rx_decode #(
   end
 
   // stage b: fields in header order
-  logic        b_request;
-  logic        b_compressed;
-  logic        b_full;
-  logic [2:0]  b_way;
-  logic [15:0] b_delta;
-  logic [50:0] b_line;
-  logic [5:0]  b_offset;
-  logic [7:0]  b_stream;
-  logic [30:0] b_upper;
+  logic            b_request;
+  logic            b_compressed;
+  logic            b_full;
+  logic [2:0]      b_way;
+  logic [WAYS-1:0] b_way_select;
+  logic [15:0]     b_delta;
+  logic [50:0]     b_line;
+  logic [5:0]      b_offset;
+  logic [7:0]      b_stream;
+  logic [30:0]     b_upper;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,6 +248,9 @@ module mel_rx_decode #(
     b_compressed <= a_compressed;
     b_full       <= a_full;
     b_way        <= a_full ? a_second[34:32] : a_first[2:0];
+    for (int w = 0; w < WAYS; w++) begin
+      b_way_select[w] <= (a_full ? a_second[34:32] : a_first[2:0]) == 3'(w);
+    end
     b_delta      <= a_first[18:3];
     b_line       <= a_first[56:6];
     b_offset     <= a_full ? a_first[5:0] : a_first[24:19];
@@ -246,7 +283,7 @@ module mel_rx_decode #(
   always_comb begin
     memory_base = '0;
     for (int w = 0; w < WAYS; w++) begin
-      memory_base = memory_base | ({51{b_way == 3'(w)}} & way_data[w][50:0]);
+      memory_base = memory_base | ({51{b_way_select[w]}} & way_data[w][50:0]);
     end
   end
 
@@ -255,15 +292,44 @@ module mel_rx_decode #(
   // line from base and delta
   // the low 16 bits are added, and the upper 35 bits are kept, incremented or
   // decremented by the carry and the sign of the delta
+  // the carries and the runs of ones and zeros below each upper bit are built
+  // as parallel prefixes, so that no ripple chain follows the way memories
+  function automatic logic [16:0] low_add(input logic [15:0] base_low, input logic [15:0] delta);
+    logic [15:0] carry_made;
+    logic [15:0] carry_passed;
+    logic [15:0] carry_in;
+    carry_made = base_low & delta;
+    carry_passed = base_low ^ delta;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        carry_made[i] = carry_made[i] | (carry_passed[i] & carry_made[i - span]);
+        carry_passed[i] = carry_passed[i] & carry_passed[i - span];
+      end
+    end
+    carry_in = {carry_made[14:0], 1'b0};
+    return {carry_made[15], base_low ^ delta ^ carry_in};
+  endfunction
+
+  function automatic logic [34:0] all_below(input logic [34:0] bits);
+    logic [34:0] run;
+    run = bits;
+    for (int span = 1; span < 35; span = span * 2) begin
+      for (int i = 34; i >= span; i--) begin
+        run[i] = run[i] & run[i - span];
+      end
+    end
+    return {run[33:0], 1'b1};
+  endfunction
+
   logic [16:0] low_sum;
   logic [34:0] high_up;
   logic [34:0] high_down;
   logic [34:0] high_sum;
   logic [50:0] line;
 
-  assign low_sum = {1'b0, base[15:0]} + {1'b0, b_delta};
-  assign high_up = base[50:16] + 35'd1;
-  assign high_down = base[50:16] - 35'd1;
+  assign low_sum = low_add(base[15:0], b_delta);
+  assign high_up = base[50:16] ^ all_below(base[50:16]);
+  assign high_down = base[50:16] ^ all_below(~base[50:16]);
 
   always_comb begin
     case ({low_sum[16], b_delta[15]})

@@ -217,24 +217,31 @@ module mel_rx_store #(
   assign skip_free = record_take && !verdict_good ? judged_entries : '0;
 
   // release queue
-  // released entries are queued by index, and the two oldest are also kept
-  // in head registers with their kinds, so that the decoder starts each
-  // cycle from flops and its pop only steers the final multiplexers
+  // released entries are queued by index, and the four oldest are also held
+  // one-hot in head registers, the two oldest with their kinds, so that the
+  // decoder starts each cycle from flops and its pop only steers the final
+  // multiplexers
+  // the queue is read only to refill the heads, through pointers of its own
   index_t              release_index [ENTRIES];
   index_t              release_read;
+  index_t              release_read4;
+  index_t              release_read5;
   logic [INDEX_BITS:0] release_fill;
   index_t              release_write;
-  index_t              head0_index;
-  index_t              head1_index;
+  logic [ENTRIES-1:0]  head_select [4];
 
   assign release_write = step(release_read, release_fill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       release_read <= '0;
+      release_read4 <= INDEX_BITS'(4);
+      release_read5 <= INDEX_BITS'(5);
       release_fill <= '0;
     end else begin
       release_read <= step(release_read, (INDEX_BITS+1)'(pop));
+      release_read4 <= step(release_read4, (INDEX_BITS+1)'(pop));
+      release_read5 <= step(release_read5, (INDEX_BITS+1)'(pop));
       release_fill <= release_fill + (INDEX_BITS+1)'(release_count) - (INDEX_BITS+1)'(pop);
     end
   end
@@ -251,40 +258,54 @@ module mel_rx_store #(
   always_comb begin
     pop_free = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pop_free[e] = (pop != 2'd0 && head0_index == INDEX_BITS'(e)) || (pop == 2'd2 && head1_index == INDEX_BITS'(e));
+      pop_free[e] = (pop != 2'd0 && head_select[0][e]) || (pop == 2'd2 && head_select[1][e]);
     end
   end
 
   // next heads
   // candidate k is the k-th oldest released entry after this edge's releases
-  // and before its pop, and the new heads are candidates pop and pop+1
-  index_t      candidate_index [4];
-  logic [3:0]  candidate_valid;
-  logic [20:0] candidate_kind [4];
-  logic [1:0]  kept;
-  logic [20:0] read_a_kind;
-  logic [20:0] read_b_kind;
-  logic [1:0]  pop_next;
+  // and before its pop, and the new heads are candidates pop to pop+3
+  function automatic logic [ENTRIES-1:0] one_hot(index_t index);
+    one_hot = '0;
+    one_hot[index] = 1'b1;
+  endfunction
 
+  logic [ENTRIES-1:0] judged_select [2];
+  logic [ENTRIES-1:0] queued_select [6];
+  logic [ENTRIES-1:0] candidate_select [6];
+  logic [5:0]         candidate_valid;
+  logic [20:0]        candidate_kind [4];
+  logic [1:0]         kept;
+  logic [20:0]        read_a_kind;
+  logic [20:0]        read_b_kind;
+  logic [1:0]         pop_next;
+
+  assign judged_select[0] = one_hot(judged_index[0]);
+  assign judged_select[1] = one_hot(judged_index[1]);
+  assign queued_select[0:3] = head_select;
+  assign queued_select[4] = one_hot(release_index[release_read4]);
+  assign queued_select[5] = one_hot(release_index[release_read5]);
   assign kept = release_fill > (INDEX_BITS+1)'(1) ? 2'd2 : release_fill[1:0];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       candidate_valid[k] = (INDEX_BITS+2)'(k) < (INDEX_BITS+2)'(release_fill) + (INDEX_BITS+2)'(release_count);
       if ((INDEX_BITS+1)'(k) >= release_fill) begin
-        candidate_index[k] = judged_index[(k - int'(release_fill)) % 2];
-      end else if (k == 0) begin
-        candidate_index[k] = head0_index;
-      end else if (k == 1) begin
-        candidate_index[k] = head1_index;
+        candidate_select[k] = judged_select[(k - int'(release_fill)) % 2];
       end else begin
-        candidate_index[k] = release_index[step(release_read, (INDEX_BITS+1)'(k))];
+        candidate_select[k] = queued_select[k];
       end
     end
   end
 
-  assign read_a_kind = entry_data[candidate_index[kept]][468:448];
-  assign read_b_kind = entry_data[candidate_index[kept + 2'd1]][468:448];
+  always_comb begin
+    read_a_kind = '0;
+    read_b_kind = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_a_kind = read_a_kind | ({21{candidate_select[3'(kept)][e]}} & entry_data[e][468:448]);
+      read_b_kind = read_b_kind | ({21{candidate_select[3'(kept) + 3'd1][e]}} & entry_data[e][468:448]);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -302,17 +323,38 @@ module mel_rx_store #(
 
   assign pop_next = pop + 2'd1;
 
+  // the decoder pops at most two
+  logic [ENTRIES-1:0] next_select [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      case (pop)
+        2'd0:    next_select[n] = candidate_select[n];
+        2'd1:    next_select[n] = candidate_select[n + 1];
+        default: next_select[n] = candidate_select[n + 2];
+      endcase
+    end
+  end
+
+  // the two oldest heads are held once more for each slot that the decoder
+  // reads, so that each copy has a small load
+  // the decoder reads slots 1 and 2 of head1 only
+  logic [ENTRIES-1:0] head0_select [7];
+  logic [ENTRIES-1:0] head1_select [2];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head0_valid <= 1'b0;
       head1_valid <= 1'b0;
-      head0_index <= '0;
-      head1_index <= '0;
+      head_select <= '{default: ENTRIES'(1)};
+      head0_select <= '{default: ENTRIES'(1)};
+      head1_select <= '{default: ENTRIES'(1)};
     end else begin
-      head0_valid <= candidate_valid[pop];
-      head1_valid <= candidate_valid[pop_next];
-      head0_index <= candidate_index[pop];
-      head1_index <= candidate_index[pop_next];
+      head0_valid <= candidate_valid[3'(pop)];
+      head1_valid <= candidate_valid[3'(pop_next)];
+      head_select <= next_select;
+      head0_select <= '{default: next_select[0]};
+      head1_select <= '{default: next_select[1]};
     end
   end
 
@@ -322,8 +364,16 @@ module mel_rx_store #(
   end
 
   // head reads
-  assign head0_slots = entry_data[head0_index][447:0];
-  assign head1_slots = entry_data[head1_index][447:0];
+  always_comb begin
+    head0_slots = '0;
+    head1_slots = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int j = 0; j < 7; j++) begin
+        head0_slots[64*j +: 64] = head0_slots[64*j +: 64] | ({64{head0_select[j][e]}} & entry_data[e][64*j +: 64]);
+        head1_slots[64*j +: 64] = head1_slots[64*j +: 64] | ({64{head1_select[j == 0 ? 0 : 1][e]}} & entry_data[e][64*j +: 64]);
+      end
+    end
+  end
 
   // checks
   logic [INDEX_BITS:0] occupancy;
@@ -342,6 +392,6 @@ module mel_rx_store #(
   assert property (@(posedge clk) disable iff (rst) release_fill <= occupancy);
   assert property (@(posedge clk) disable iff (rst) closing_count != 2'd3);
   assert property (@(posedge clk) disable iff (rst) record_fill < 3'(RECORDS) || record_take || !arrival_flit_end);
-  assert property (@(posedge clk) ENTRIES >= 4);
+  assert property (@(posedge clk) ENTRIES >= 6);
 
 endmodule

@@ -48,8 +48,10 @@ module mel_slice #(
   assign scan_out = '0;
 
   // fabric ports
-  logic        req_ready_next;
-  logic        rsp_ready_next;
+  logic [9:0]  request_fits;
+  logic [9:0]  response_fits;
+  logic        e1_req_valid;
+  logic        e1_rsp_valid;
   logic        e0_req_valid;
   logic [95:0] e0_req_hdr;
   logic        e0_rsp_valid;
@@ -73,8 +75,10 @@ module mel_slice #(
     .fab_rx_req_hdr   (fab_rx_req_hdr),
     .fab_rx_rsp_valid (fab_rx_rsp_valid),
     .fab_rx_rsp_hdr   (fab_rx_rsp_hdr),
-    .req_ready_next   (req_ready_next),
-    .rsp_ready_next   (rsp_ready_next),
+    .request_fits     (request_fits),
+    .response_fits    (response_fits),
+    .e1_req_valid     (e1_req_valid),
+    .e1_rsp_valid     (e1_rsp_valid),
     .e0_req_valid     (e0_req_valid),
     .e0_req_hdr       (e0_req_hdr),
     .e0_rsp_valid     (e0_rsp_valid),
@@ -87,8 +91,6 @@ module mel_slice #(
 
   // transmit
   logic        compress_enable;
-  logic        e1_req_valid;
-  logic        e1_rsp_valid;
   logic        slot_req_valid;
   logic        slot_req_full;
   logic [63:0] slot_req_first;
@@ -122,20 +124,14 @@ module mel_slice #(
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .req_ready       (fab_req_ready),
-    .rsp_ready       (fab_rsp_ready),
-    .e0_req_valid    (e0_req_valid),
-    .e0_rsp_valid    (e0_rsp_valid),
-    .e1_req_valid    (e1_req_valid),
-    .e1_rsp_valid    (e1_rsp_valid),
     .slot_req_valid  (slot_req_valid),
     .slot_req_full   (slot_req_full),
     .slot_req_first  (slot_req_first),
     .slot_req_second (slot_req_second),
     .slot_rsp_valid  (slot_rsp_valid),
     .slot_rsp        (slot_rsp),
-    .req_ready_next  (req_ready_next),
-    .rsp_ready_next  (rsp_ready_next),
+    .request_fits    (request_fits),
+    .response_fits   (response_fits),
     .sp_tx_valid     (sp_tx_valid),
     .sp_tx_kind      (sp_tx_kind),
     .sp_tx_slots     (sp_tx_slots),

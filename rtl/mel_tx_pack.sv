@@ -2,20 +2,14 @@ module mel_tx_pack (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         req_ready,
-  input  logic         rsp_ready,
-  input  logic         e0_req_valid,
-  input  logic         e0_rsp_valid,
-  input  logic         e1_req_valid,
-  input  logic         e1_rsp_valid,
   input  logic         slot_req_valid,
   input  logic         slot_req_full,
   input  logic [63:0]  slot_req_first,
   input  logic [63:0]  slot_req_second,
   input  logic         slot_rsp_valid,
   input  logic [63:0]  slot_rsp,
-  output logic         req_ready_next,
-  output logic         rsp_ready_next,
+  output logic [9:0]   request_fits,
+  output logic [9:0]   response_fits,
   output logic         sp_tx_valid,
   output logic [20:0]  sp_tx_kind,
   output logic [447:0] sp_tx_slots,
@@ -206,31 +200,40 @@ module mel_tx_pack (
   // four edges later, so room is kept for it and for every header ahead of it,
   // with each request counted as two slots. Only the slots that the next edge
   // is sure to move into the open half-flit are counted as leaving the fifo.
-  // The thresholds leave three slots for the next request and response, or one
-  // for the response alone.
-  logic [3:0] stage_slots;
+  // The fifo beyond six slots and the slots in flight may reach 13, which
+  // leaves three slots for the next request and response, or 15 for the
+  // response alone.
+  // Counting the open half-flit with the fifo keeps the sum on registers. A push
+  // sends seven of those slots (six when a pair is split), which raises the
+  // limit. The slots in flight are counted beside the fabric pins, so each
+  // count they can reach gets its own answer here.
   logic [1:0] incoming;
-  logic [4:0] after_push;
-  logic [4:0] after_hold;
-  logic [4:0] backlog;
-  logic [5:0] reserve;
+  logic [5:0] held;
+  logic [5:0] request_limit;
+  logic [5:0] response_limit;
 
-  assign stage_slots = {2'b0, e0_req_valid, e0_rsp_valid} + {2'b0, e1_req_valid, e1_rsp_valid} + {2'b0, req_ready, rsp_ready};
   assign incoming = {slot_req_valid, slot_rsp_valid};
-  assign after_push = count - {2'b0, take} + {3'b0, incoming};
-  assign after_hold = count + {2'b0, open_count} + {3'b0, incoming};
+  assign held = {1'b0, count} + {3'b0, open_count} + {4'b0, incoming};
 
   always_comb begin
-    if (push) begin
-      backlog = (after_push > 5'd6) ? after_push - 5'd6 : 5'd0;
+    if (!push) begin
+      request_limit = 6'd19;
+      response_limit = 6'd21;
+    end else if (split) begin
+      request_limit = 6'd25;
+      response_limit = 6'd27;
     end else begin
-      backlog = (after_hold > 5'd6) ? after_hold - 5'd6 : 5'd0;
+      request_limit = 6'd26;
+      response_limit = 6'd28;
     end
   end
 
-  assign reserve = {2'b0, stage_slots} + {1'b0, backlog};
-  assign req_ready_next = (reserve <= 6'd13);
-  assign rsp_ready_next = (reserve <= 6'd15);
+  always_comb begin
+    for (int s = 0; s < 10; s++) begin
+      request_fits[s] = (held + 6'(s) <= request_limit);
+      response_fits[s] = (held + 6'(s) <= response_limit);
+    end
+  end
 
   // checks
   assert property (@(posedge clk) disable iff (rst)
