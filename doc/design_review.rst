@@ -36,7 +36,7 @@ each row names the testbench run, model or check that covers it.
      - high
      - A 16-slot FIFO between E3 and the packer. The readies follow its free
        space, counting the headers in E0 to E3, so E0 to E3 never stall.
-     - ``pipeline.m``, backtoback
+     - ``pipeline.m``, b2b
    * - R3
      - With all four slices saturating the link a landing entry waits about
        8 cycles, so a latency read from the saturated run is about 16 against
@@ -52,11 +52,13 @@ each row names the testbench run, model or check that covers it.
        sized for the verdict window alone overflows, and the dropped slot's
        update never reaches the mirror.
      - medium
-     - A store of 16 half-flit entries, for the verdict window plus the
-       largest burst of a conforming sender. The bound on the sender is
-       stated in the interface document. The slice outline is resized from
-       the flop count.
-     - burst
+     - A store sized for the verdict window plus the largest burst of a
+       conforming sender (16 half-flit entries by the derivation, built with
+       24 after bench runs overflowed 16 with part-full half-flits), entries
+       freed from a free list at their verdict. The bound on the sender is
+       stated in the interface document, per slot, per class and per
+       half-flit. The slice outline follows the netlist.
+     - burst, replay, random_resets
    * - R5
      - After a core reset in mid-traffic, a transmit base written at E4 whose
        half-flit was lost in a landing FIFO stays valid. The next request
@@ -67,7 +69,7 @@ each row names the testbench run, model or check that covers it.
      - Valid bits in flops with a synchronous reset on both sides. A core
        reset is a link reset, which resets the partner's transmit cache, and
        a compressed slot naming an invalid mirror way is a protocol error.
-     - core_reset, errors, the sign-off run (four-state simulation after
+     - reset_mid, random_resets, errors, the four-state reset simulation (after
        reset)
    * - R6
      - Flit A is bad. Go-back-N flags the flits behind it bad until its
@@ -88,7 +90,7 @@ each row names the testbench run, model or check that covers it.
      - The crossing's holding registers have no reset, and a reset drops
        only the request and acknowledge flags. An access that the core has
        taken may complete after a ring reset.
-     - ring_reset, reset_min
+     - crossing, reset_min
    * - R8
      - Counted from the clock port, a slice's fabric output leaves about
        441 ps for insertion, clock-to-output and wire, which an insertion of
@@ -127,7 +129,7 @@ each row names the testbench run, model or check that covers it.
      - medium
      - The project's own 1R1W model of the macro. The bypass covers the
        same-edge case, so the design never depends on it.
-     - ``pipeline.m`` (distance 3), backtoback, vectors, the sign-off run
+     - ``pipeline.m`` (distance 3), b2b, vectors, the sign-off run
        (gate simulation)
    * - R12
      - Three slices stand west of the spine, and ``u_slice2`` and
@@ -158,7 +160,7 @@ each row names the testbench run, model or check that covers it.
      - The registered output ``dl_rx_enable``. While it is low no half-flit
        or verdict is delivered, after it rises delivery restarts with a
        whole flit, and its fall is a link reset.
-     - core_reset, reset_min
+     - reset_mid, reset_min, crossing
    * - R15
      - The configuration ring has no backpressure and no rule for accesses
        that overlap, so a second request can arrive while the first is in
@@ -167,4 +169,4 @@ each row names the testbench run, model or check that covers it.
      - The ring carries one access at a time (interface document, section
        Configuration ring), and a request that arrives while one is in
        progress is dropped without a reply.
-     - registers
+     - regs

@@ -19,12 +19,12 @@ sdc = ["constraints/slice_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# shift mode times every port at 30% of the 10 ns period
+# shift mode keeps the functional budgets, which leave the 10 ns period almost whole to the chains
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

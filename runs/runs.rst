@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty; clocks are ideal before the clock tree. Area is standard-cell area without macros, taps or fill.
+The commit names the RTL and flow that the run used; "tree before" marks a run on files that were committed
+later in the named commit.
+
+.. table:: Runs
+
+   ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
+   run    level stage reached                  commit                   WNS (ps)  TNS (ps)  hold (ps) overflow  DRC     area (um2)
+   ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
+   s1     slice synthesis, WAYS 4              tree before 59061ec      -6 (est.)                                       8,307
+   s2     slice synthesis, WAYS 2 (trial)      tree before 59061ec      +3 (est.)                                       7,098
+   s3     slice placement, no setup repair     tree before daf7031      -109.5    -497      +8.4
+   s4     slice placement, setup repair        daf7031                  -6.6      -6.6      +17.0
+   t1     top   placement (slice views of s4)  cc05121                  +91.5     0         +23.8
+   so1    slice routed, whole sign-off         1973e7e (RTL of cc05121) +14.7     0         +5.2 (FF) 0         0       10,505
+   s5     slice placement, RTL restructured    e8aa0c4                  +7.1      0         +16.0
+   ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
+
+The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
+``excerpts/``.
