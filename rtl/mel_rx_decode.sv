@@ -410,12 +410,12 @@ module mel_rx_decode #(
 
   assign unused_bits = &{1'b0, head1_slots[447:128], way_data[0][63:51]};
 
-  assert property (@(posedge clk) disable iff (rst) (take_request & (take_request - 14'd1)) == 14'd0);
-  assert property (@(posedge clk) disable iff (rst) (take_response & (take_response - 14'd1)) == 14'd0);
-  assert property (@(posedge clk) disable iff (rst) head0_valid || !head1_valid);
-  assert property (@(posedge clk) disable iff (rst) !(rx_req_valid && protocol_event));
-  assert property (@(posedge clk) disable iff (rst) take_request[13:REACH] == '0 && take_response[13:REACH] == '0);
-  assert property (@(posedge clk) disable iff (rst) !head0_valid || head0_done || stop0 > cursor);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (take_request & (take_request - 14'd1)) == 14'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (take_response & (take_response - 14'd1)) == 14'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head0_valid || !head1_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rx_req_valid && protocol_event));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take_request[13:REACH] == '0 && take_response[13:REACH] == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !head0_valid || head0_done || stop0 > cursor);
   assert property (@(posedge clk) WAYS >= 2 && WAYS <= 6);
 
 endmodule

@@ -385,13 +385,13 @@ module mel_rx_store #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) 2'(head0_valid) + 2'(head1_valid) >= pop);
-  assert property (@(posedge clk) disable iff (rst) head0_valid || !head1_valid);
-  assert property (@(posedge clk) disable iff (rst) ((skip_free | pop_free) & ~busy) == '0);
-  assert property (@(posedge clk) disable iff (rst) (skip_free & pop_free) == '0);
-  assert property (@(posedge clk) disable iff (rst) release_fill <= occupancy);
-  assert property (@(posedge clk) disable iff (rst) closing_count != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) record_fill < 3'(RECORDS) || record_take || !arrival_flit_end);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 2'(head0_valid) + 2'(head1_valid) >= pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) head0_valid || !head1_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((skip_free | pop_free) & ~busy) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (skip_free & pop_free) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) release_fill <= occupancy);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) closing_count != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) record_fill < 3'(RECORDS) || record_take || !arrival_flit_end);
   assert property (@(posedge clk) ENTRIES >= 6);
 
 endmodule

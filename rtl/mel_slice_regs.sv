@@ -160,9 +160,9 @@ module mel_slice_regs #(
 
   assign unused_write_bits = &{1'b0, sp_cfg_wdata[31:3]};
 
-  assert property (@(posedge clk) disable iff (rst) !$past(sp_cfg_valid, 2) || sp_cfg_ack);
-  assert property (@(posedge clk) disable iff (rst) sp_cfg_ack || sp_cfg_rdata == $past(sp_cfg_rdata));
-  assert property (@(posedge clk) disable iff (rst) ($past(status) & ~status) == 3'd0 || $past(write_status));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(sp_cfg_valid, 2) || sp_cfg_ack);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sp_cfg_ack || sp_cfg_rdata == $past(sp_cfg_rdata));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ($past(status) & ~status) == 3'd0 || $past(write_status));
   assert property (@(posedge clk) WAYS >= 2 && WAYS <= 6);
 
 endmodule

@@ -352,17 +352,17 @@ module mel_tx_compress #(
 
   // hazard checks
   for (genvar w = 0; w < WAYS; w++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $past(e0_req_valid && ram_write_enable[w] && (e0_index == e3_index)) -> (bypass_near[w] || bypass_far[w]));
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (e2_req_valid && compressed) -> ((chosen & stream_valid) != '0));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (e2_req_valid && !compressed && e2_ahead_same && e3_allocated) -> (chosen != e3_way));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (e2_req_valid && e2_ahead_same) -> (e3_valid && (e3_index == e2_index)));
 
   logic [WAYS*13-1:0] unused_word_bits;

@@ -236,20 +236,20 @@ module mel_tx_pack (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ({1'b0, count} - {3'b0, take} + {4'b0, slot_req_valid, 1'b0} + {5'b0, slot_rsp_valid}) <= 6'd16);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit_avail <= 3'd3);
 
   for (genvar j = 0; j < 7; j++) begin : g_check
     if (j < 6) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push -> ((merged[j][66:64] == KIND_FIRST) == (merged[j + 1][66:64] == KIND_SECOND)));
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (push && (merged[j][66:64] == KIND_EMPTY)) -> (merged[j + 1][66:64] == KIND_EMPTY));
     end else begin : g_last
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push -> (merged[j][66:64] != KIND_FIRST));
     end
   end

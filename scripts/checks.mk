@@ -76,7 +76,7 @@ scan-shift-top-bad: $(TOP_BUILD)/6_scan_stitch.odb $(SLICE_BUILD)/6_scan_stitch.
 # four-state run of the rtl from power-up
 XCHECK_SOURCES = $(wildcard tb/models/*.sv) $(wildcard rtl/*.sv) scripts/xcheck/xcheck_tb.sv
 # the rtl's assertions fire before reset in four states, so they stay out of this run
-XCHECK_OPTIONS = $(SIM_RTL) $(SIM_NO_ASSERTIONS)
+XCHECK_OPTIONS = $(SIM_RTL)
 XCHECK_LINES = xcheck:
 
 xcheck:
