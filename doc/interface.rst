@@ -102,7 +102,8 @@ slot *j* and the second in slot *j+1*.
    ======== ====================================================
 
 The slots of a half-flit are filled from slot 1 upwards with no gap, and the
-slots after the last header are empty. Within one slice, slots are sent in the
+slots after the last header are empty. A receiver skips an empty slot wherever
+it stands, so a gap that a sender should not leave loses nothing. Within one slice, slots are sent in the
 order in which their headers were accepted. A request and a response accepted
 at the same edge are sent request first.
 

@@ -399,6 +399,24 @@ def random_cases(writer):
             writer.request(slice_index, s, line, gap=rng.randint(1, 4))
 
 
+def carry_cases(writer):
+    """Deltas that borrow from and carry into each bit of the upper line, bits 50:16."""
+    rng = writer.rng
+    upper_bits = LINE_BITS - 16
+    for bit in range(upper_bits):
+        slice_index = bit % 4
+        s = stream_of(slice_index, 20)
+        above = rng.getrandbits(upper_bits) << (bit + 1)
+        lowest_set = (above | 1 << bit) & ((1 << upper_bits) - 1)
+        base = lowest_set << 16 | rng.randint(0, 0x0FFF)
+        writer.request(slice_index, s, base, gap=2)
+        writer.request(slice_index, s, (base - 0x1000 - rng.randint(0, 0x6FFF)) & LINE_MASK, gap=2)
+        trailing_ones = (above | (1 << bit) - 1) & ((1 << upper_bits) - 1)
+        base = trailing_ones << 16 | 0xF000 + rng.randint(0, 0x0FFF)
+        writer.request(slice_index, s, base, gap=2)
+        writer.request(slice_index, s, (base + 0x1000 + rng.randint(0, 0x6FFF)) & LINE_MASK, gap=2)
+
+
 def case_writer(ways):
     writer = CaseWriter(ways, seed=1000 + ways)
     boundary_cases(writer)
@@ -409,6 +427,7 @@ def case_writer(ways):
     back_to_back_cases(writer)
     shared_word_cases(writer)
     random_cases(writer)
+    carry_cases(writer)
     writer.end()
     return writer
 

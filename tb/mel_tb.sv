@@ -663,9 +663,24 @@ module mel_tb;
     count_tx_rsp[k]++;
   endfunction
 
+  // a slice takes a request and a response at every edge while the link takes its half-flits (the interface
+  // document, section Fabric ports), so a watched slice keeps both readies high
+  bit ready_watch [4];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      ready_watch[k] = 1'b0;
+    end
+  end
+
   function automatic void source_step();
     bit offer;
     bit from_script;
+    for (int k = 0; k < 4; k++) begin
+      if (ready_watch[k] && (req_ready[k] !== 1'b1 || rsp_ready[k] !== 1'b1)) begin
+        fail($sformatf("fab%0d readies %b%b while the link takes every half-flit", k, req_ready[k], rsp_ready[k]));
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       if (!(req_valid[k] && !req_taken[k])) begin
         offer = 1'b0;
@@ -866,10 +881,12 @@ module mel_tb;
     int ack_due;
   } flit_t;
 
+  // gap counts the cycles from the second half of the flit before
   typedef struct {
     half_t first;
     half_t second;
     bit good;
+    int gap;
   } inject_t;
 
   int link_delay = 3;
@@ -922,14 +939,47 @@ module mel_tb;
   int arrival_sent [4];
   bit arrival_check = 1'b1;
 
+  // the rest of the bound, n + 51 requests, n + 51 responses and 3n/4 + 8 half-flits, held only by crafted traffic
+  localparam int BOUND_REQUESTS = 0;
+  localparam int BOUND_RESPONSES = 1;
+  localparam int BOUND_HALVES = 2;
+  int bound_level [4][3];
+  int bound_floor [4][3];
+  int bound_sent [4][3];
+  bit bound_check = 1'b0;
+
   initial begin
     for (int k = 0; k < 4; k++) begin
       arrival_level[k] = 0;
       arrival_floor[k] = 0;
       arrival_excess[k] = 0;
       arrival_sent[k] = 0;
+      for (int i = 0; i < 3; i++) begin
+        bound_level[k][i] = 0;
+        bound_floor[k][i] = 0;
+        bound_sent[k][i] = 0;
+      end
     end
   end
+
+  // half-flits count four each, so that 3n/4 + 8 stays in whole numbers
+  function automatic void bound_step(int k);
+    string names [3] = '{"requests", "responses", "half-flits"};
+    int weight [3] = '{1, 1, 4};
+    int rate [3] = '{1, 1, 3};
+    int limit [3] = '{51, 51, 32};
+    for (int i = 0; i < 3; i++) begin
+      bound_level[k][i] += weight[i] * bound_sent[k][i] - rate[i];
+      bound_sent[k][i] = 0;
+      if (bound_check && bound_level[k][i] - bound_floor[k][i] > limit[i]) begin
+        fail($sformatf("data-link model sent slice %0d more %s than the arrival bound allows", k, names[i]));
+        bound_floor[k][i] = bound_level[k][i];
+      end
+      if (bound_level[k][i] < bound_floor[k][i]) begin
+        bound_floor[k][i] = bound_level[k][i];
+      end
+    end
+  endfunction
 
   // the link sends every half-flit a fixed delay before it arrives, so the bound is kept at the sending end
   function automatic bit arrival_allows(logic [511:0] data);
@@ -981,6 +1031,10 @@ module mel_tb;
     for (int k = 0; k < 4; k++) begin
       arrival_level[k] = 0;
       arrival_floor[k] = 0;
+      for (int i = 0; i < 3; i++) begin
+        bound_level[k][i] = 0;
+        bound_floor[k][i] = 0;
+      end
     end
     deliveries.delete();
     verdicts.delete();
@@ -1019,6 +1073,9 @@ module mel_tb;
     delivery_t item;
     if (half.hdr) begin
       arrival_sent[half.slice] += half.slots;
+      bound_sent[half.slice][BOUND_REQUESTS] += half.requests;
+      bound_sent[half.slice][BOUND_RESPONSES] += half.responses;
+      bound_sent[half.slice][BOUND_HALVES]++;
     end
     item.due = cycle + link_delay;
     item.hdr = half.hdr;
@@ -1210,7 +1267,7 @@ module mel_tb;
       return;
     end
     if (inject_mode && inject_q.size() > 0) begin
-      if (inject_half == 0 && half_state == 0) begin
+      if (inject_half == 0 && half_state == 0 && cycle - last_second_cycle >= inject_q[0].gap) begin
         open_injected = 1'b1;
         open_inject_good = inject_q[0].good;
         open_flit(inject_q[0].first);
@@ -1294,6 +1351,7 @@ module mel_tb;
     for (int k = 0; k < 4; k++) begin
       arrival_step(k, arrival_sent[k]);
       arrival_sent[k] = 0;
+      bound_step(k);
     end
 
     if (deliveries.size() > 0 && deliveries[0].due == cycle) begin
@@ -1830,6 +1888,17 @@ module mel_tb;
     return script_q.size() == 0;
   endfunction
 
+  function automatic logic [95:0] request_at(int k, int index, logic [50:0] line);
+    logic [95:0] header = {rng.bits32(), rng.next64()};
+    header[56:6] = line;
+    header[64:57] = {2'(k), 6'(index)};
+    return header;
+  endfunction
+
+  function automatic logic [50:0] random_line();
+    return {rng.bits32()[18:0], rng.bits32()};
+  endfunction
+
   // stop the sources and wait until every accepted header has left its receive port
   task automatic drain(int timeout = 3000);
     int waited = 0;
@@ -2008,6 +2077,7 @@ module mel_tb;
       req_mode[k] = SOURCE_FULL;
       rsp_mode[k] = SOURCE_FULL;
       wait_cycles(settle);
+      ready_watch[k] = 1'b1;
       tx_req0 = count_tx_req[k];
       tx_rsp0 = count_tx_rsp[k];
       wait_cycles(shift);
@@ -2026,6 +2096,16 @@ module mel_tb;
           lowest = rates[i];
         end
       end
+
+      // the readies stay high whatever mix of valids the fabric offers
+      for (int mix = 0; mix < 3; mix++) begin
+        req_mode[k] = mix == 1 ? SOURCE_FULL : SOURCE_RANDOM;
+        rsp_mode[k] = mix == 0 ? SOURCE_FULL : SOURCE_RANDOM;
+        req_percent[k] = 30 + 20 * mix;
+        rsp_percent[k] = 70 - 20 * mix;
+        wait_cycles(300);
+      end
+      ready_watch[k] = 1'b0;
       drain();
     end
   endtask
@@ -2122,6 +2202,19 @@ module mel_tb;
       force_ready_low = 1'b0;
       wait_cycles(250);
       drain();
+    end
+
+    // one class alone through a stall: its ready must come back whatever the other ready holds
+    for (int k = 0; k < 4; k++) begin
+      for (int only = 0; only < 2; only++) begin
+        req_mode[k] = only == 0 ? SOURCE_FULL : SOURCE_OFF;
+        rsp_mode[k] = only == 1 ? SOURCE_FULL : SOURCE_OFF;
+        force_ready_low = 1'b1;
+        wait_cycles(60);
+        force_ready_low = 1'b0;
+        wait_cycles(100);
+        drain();
+      end
     end
     check_all_registers();
   endtask
@@ -2252,6 +2345,35 @@ module mel_tb;
     check_all_registers();
   endtask
 
+  // a core reset clears the ways of every stream, whichever stage of the transmit pipeline the last request is in
+  task automatic reset_cache_case();
+    logic [50:0] lines [4][16];
+    for (int pass = 0; pass < 8; pass++) begin
+      int first = 16 * (pass % 4);
+      all_sources(SOURCE_SCRIPT, SOURCE_OFF);
+      for (int s = 0; s < 16; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          lines[k][s] = random_line();
+          script_one(k, 1'b0, request_at(k, first + s, lines[k][s]));
+        end
+      end
+      wait_script();
+      wait_cycles(pass);
+      core_reset(CORE_RESET_CLK_MIN, CORE_RESET_RING_MIN);
+      wait_core_ready();
+
+      // a line next to the old base must go as a full address naming way 0
+      all_sources(SOURCE_SCRIPT, SOURCE_OFF);
+      for (int s = 0; s < 16; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          script_one(k, 1'b0, request_at(k, first + s, lines[k][s] + 51'd1));
+        end
+      end
+      wait_script();
+      drain();
+    end
+  endtask
+
   // resets at their minimum length, alone and together
 
   task automatic test_reset_min();
@@ -2314,6 +2436,8 @@ module mel_tb;
         reg_write({8'(k + 1), REG_CTRL}, 32'h1);
       end
     end
+
+    reset_cache_case();
     check_all_registers();
   endtask
 
@@ -2452,6 +2576,7 @@ module mel_tb;
     item.first = first;
     item.second = second;
     item.good = good;
+    item.gap = 0;
     inject_q.push_back(item);
     inject_wait();
   endtask
@@ -2526,6 +2651,172 @@ module mel_tb;
       reg_check({8'(k + 1), REG_STATUS});
     end
     reg_write({8'(k + 1), REG_STATUS}, STATUS_PROTOCOL);
+    reg_check({8'(k + 1), REG_STATUS});
+  endtask
+
+  // slots of one crafted half-flit, filled from slot 1
+  logic [2:0]  craft_kinds [7];
+  logic [63:0] craft_words [7];
+  int craft_used;
+  int craft_requests;
+  int craft_responses;
+
+  function automatic void craft_start();
+    craft_used = 0;
+    craft_requests = 0;
+    craft_responses = 0;
+    for (int j = 0; j < SLOTS; j++) begin
+      craft_kinds[j] = KIND_EMPTY;
+      craft_words[j] = '0;
+    end
+  endfunction
+
+  // a slot that the receiver drops is not counted as a header
+  function automatic void craft_add(logic [2:0] kind, logic [63:0] word, bit counted = 1'b1);
+    craft_kinds[craft_used] = kind;
+    craft_words[craft_used] = word;
+    craft_used++;
+    if (counted && kind == KIND_RESPONSE) begin
+      craft_responses++;
+    end else if (counted && (kind == KIND_COMPRESSED || kind == KIND_FULL_FIRST)) begin
+      craft_requests++;
+    end
+  endfunction
+
+  function automatic half_t craft_end(int k);
+    return crafted_half(k, craft_kinds, craft_words, craft_requests, craft_responses);
+  endfunction
+
+  // a stream whose ways the transmit side has not set since the last core reset, so its mirror ways are free too
+  function automatic int unused_index(int k, int below);
+    for (int index = below - 1; index >= 0; index--) begin
+      bit used = 1'b0;
+      for (int w = 0; w < ways; w++) begin
+        used |= cache[k].is_valid(index, w);
+      end
+      if (!used) begin
+        return index;
+      end
+    end
+    fail($sformatf("slice %0d has no unused stream below %0d", k, below));
+    return 0;
+  endfunction
+
+  // the mirror sets exactly the way that a slot names
+  task automatic mirror_way_case(int k);
+    logic [95:0] header;
+    logic [50:0] line = random_line();
+    int index = unused_index(k, STREAMS);
+    int spare = unused_index(k, index);
+    logic [15:0] delta;
+
+    // a full-address request sets way 0, and a compressed slot naming any other way is dropped
+    header = request_at(k, index, line);
+    craft_start();
+    craft_add(KIND_FULL_FIRST, header[63:0]);
+    craft_add(KIND_FULL_SECOND, full_second_word(header, 0));
+    rxq_req[k].push_back(header);
+    inject(craft_end(k), payload_half(), 1'b1);
+    for (int way = 1; way < ways; way++) begin
+      header = request_at(k, index, line + 51'(way));
+      craft_start();
+      craft_add(KIND_COMPRESSED, compressed_word(header, way, 16'(way)), 1'b0);
+      protocol_case(k, craft_end(k), 0);
+    end
+
+    // way 0 still decodes from the base that the full address left
+    delta = 16'(rng.range(-30000, 30000));
+    header = request_at(k, index, line + {{35{delta[15]}}, delta});
+    craft_start();
+    craft_add(KIND_COMPRESSED, compressed_word(header, 0, delta));
+    rxq_req[k].push_back(header);
+    inject(craft_end(k), payload_half(), 1'b1);
+    drain();
+
+    // a full address naming a way past WAYS is delivered and sets no way, neither its own number nor its low bits
+    for (int way = ways; way < 8; way++) begin
+      header = request_at(k, spare, random_line());
+      craft_start();
+      craft_add(KIND_FULL_FIRST, header[63:0]);
+      craft_add(KIND_FULL_SECOND, full_second_word(header, way));
+      rxq_req[k].push_back(header);
+      inject(craft_end(k), payload_half(), 1'b1);
+      for (int named = 0; named < 2; named++) begin
+        craft_start();
+        craft_add(KIND_COMPRESSED, compressed_word(header, named == 0 ? way : way % 4, 16'd0), 1'b0);
+        protocol_case(k, craft_end(k), 0);
+      end
+    end
+  endtask
+
+  // The receive store is filled past 16 half-flits within the arrival bound. Each flit holds four compressed
+  // requests between three responses, then one response alone, which the decoder pops together with the end of
+  // the first half. Flits come every 3 cycles in the burst and every 4 after it, and bad flits of one response
+  // land among them while the store is at its fullest.
+  localparam int STORE_BURST = 28;
+  localparam int STORE_BAD_FROM = 18;
+  localparam int STORE_FLITS = 50;
+
+  task automatic store_depth_case(int k);
+    int index [2];
+    logic [50:0] base [2];
+    logic [50:0] line;
+    logic [95:0] header;
+    logic [47:0] response;
+    logic [15:0] delta;
+    inject_t item;
+    index[0] = unused_index(k, STREAMS);
+    index[1] = unused_index(k, index[0]);
+
+    // both streams start from a full address in way 0
+    craft_start();
+    for (int i = 0; i < 2; i++) begin
+      base[i] = random_line();
+      header = request_at(k, index[i], base[i]);
+      craft_add(KIND_FULL_FIRST, header[63:0]);
+      craft_add(KIND_FULL_SECOND, full_second_word(header, 0));
+      rxq_req[k].push_back(header);
+    end
+    inject(craft_end(k), payload_half(), 1'b1);
+    drain();
+
+    // windows of earlier traffic run out before the bound is checked
+    wait_cycles(60);
+    bound_check = 1'b1;
+    for (int f = 0; f < STORE_FLITS; f++) begin
+      craft_start();
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j % 2 == 0) begin
+          int i = (j / 2) % 2;
+          delta = 16'(rng.range(-3000, 3000));
+          line = base[i] + {{35{delta[15]}}, delta};
+          base[i] = line;
+          header = request_at(k, index[i], line);
+          craft_add(KIND_COMPRESSED, compressed_word(header, 0, delta));
+          rxq_req[k].push_back(header);
+        end else begin
+          response = {rng.bits32()[15:0], rng.bits32()};
+          craft_add(KIND_RESPONSE, {16'd0, response});
+          rxq_rsp[k].push_back(response);
+        end
+      end
+      item.first = craft_end(k);
+      item.second = response_half(k, 1);
+      expect_responses(item.second, 1);
+      item.good = 1'b1;
+      item.gap = f > STORE_BAD_FROM && f % 3 == 1 ? 1 : (f < STORE_BURST ? 2 : 3);
+      inject_q.push_back(item);
+      if (f >= STORE_BAD_FROM && f % 3 == 0) begin
+        item.first = response_half(k, 1);
+        item.second = payload_half();
+        item.good = 1'b0;
+        item.gap = 1;
+        inject_q.push_back(item);
+      end
+    end
+    inject_wait();
+    drain();
+    bound_check = 1'b0;
     reg_check({8'(k + 1), REG_STATUS});
   endtask
 
@@ -2608,6 +2899,11 @@ module mel_tb;
       drain();
     end
 
+    for (int k = 0; k < 4; k++) begin
+      mirror_way_case(k);
+      store_depth_case(k);
+    end
+
     // a bad flit that holds slots is counted and dropped
     for (int k = 0; k < 4; k++) begin
       inject(response_half(k, 3), response_half((k + 1) % 4, 2), 1'b0);
@@ -2641,6 +2937,7 @@ module mel_tb;
         item.first = response_half(k, 7);
         item.second = response_half(k, 7);
         item.good = 1'b1;
+        item.gap = 0;
         expect_responses(item.first, 7);
         expect_responses(item.second, 7);
         inject_q.push_back(item);
