@@ -14,7 +14,7 @@ RTL = $(wildcard rtl/*.sv)
 SIM_MODELS = $(wildcard tb/models/*.sv)
 LEVELS = slice top
 
-.PHONY: help lint check-model bench bench-slice bench-top early ci signoff
+.PHONY: help lint check-model bench bench-slice bench-top early ci signoff own-checks top-signoff
 
 help:
 	@echo "make ci        checks of every landing (the test command)"
@@ -45,4 +45,11 @@ slice-early: $(SLICE_BUILD)/5_global_place.def
 ci: lint check-model bench ci-slice early check-floorplan
 	@echo "CI PASS"
 
-signoff: signoff-slice signoff-top
+# own checks of what the sign-off command does not measure, each with its spoiled twin that must fail
+own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed \
+	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad
+
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views
+	signoff run signoff/top.toml
+
+signoff: slice-signoff top-signoff own-checks
