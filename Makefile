@@ -39,8 +39,8 @@ bench-%:
 # constraints and taps of each level before routing
 early: slice-early top-early
 
-slice-early: $(SLICE_BUILD)/5_global_place.def
-	signoff run signoff/slice.toml -j $(JOBS) --early $< --out build/signoff/slice.early
+slice-early: $(SLICE_BUILD)/6_scan_stitch.odb
+	signoff run signoff/slice.toml -j $(JOBS) --early $(SLICE_BUILD)/6_scan_stitch.def --out build/signoff/slice.early
 
 ci: lint check-model bench ci-slice early check-floorplan
 	@echo "CI PASS"
