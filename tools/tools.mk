@@ -47,3 +47,6 @@ define equivalence
 	cd "$$(realpath $(5))" && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -5 equivalence.log; false; }
 	@grep -E 'Verdict' $(5)/equivalence.log
 endef
+
+# the equivalence log's line when the proof ran out of budget without an answer either way
+EQUIV_NO_ANSWER = Verdict: INCONCLUSIVE
