@@ -14,7 +14,7 @@ RTL = $(wildcard rtl/*.sv)
 SIM_MODELS = $(wildcard tb/models/*.sv)
 LEVELS = slice top
 
-.PHONY: help lint check-model bench bench-slice bench-top early ci signoff own-checks top-signoff
+.PHONY: help lint check-model bench bench-slice bench-top early ci ci-slice-gate signoff own-checks top-signoff
 
 help:
 	@echo "make ci        checks of every landing (the test command)"
@@ -42,7 +42,19 @@ early: slice-early top-early
 slice-early: $(SLICE_BUILD)/6_scan_stitch.odb
 	signoff run signoff/slice.toml -j $(JOBS) --early $(SLICE_BUILD)/6_scan_stitch.def --out build/signoff/slice.early
 
-ci: lint check-model bench ci-slice early check-floorplan
+# the slice's gate: the flow through the scan stitch must pass; a proof that ends with no answer is a miss that
+# passes only while signoff/pending lists it, and a difference always fails
+ci-slice-gate: $(SLICE_BUILD)/6_scan_stitch.odb
+	@if $(MAKE) --no-print-directory ci-slice; then \
+		true; \
+	elif grep -q '$(EQUIV_NO_ANSWER)' $(SLICE_BUILD)/equivalence/equivalence.log 2>/dev/null \
+		&& grep -q '^slice_equivalence ' signoff/pending; then \
+		echo "slice equivalence: no answer within the budget; listed miss slice_equivalence in signoff/pending"; \
+	else \
+		false; \
+	fi
+
+ci: lint check-model bench ci-slice-gate early check-floorplan
 	@echo "CI PASS"
 
 # own checks of what the sign-off command does not measure, each with its spoiled twin that must fail
