@@ -33,8 +33,8 @@ check-model:
 # testbench, design and lock checks of each level, with mutants
 bench: bench-slice bench-top
 
-bench-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$*.bench
+bench-slice bench-top: bench-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench
 
 # constraints and taps of each level before routing
 early: slice-early top-early
