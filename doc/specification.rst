@@ -221,8 +221,10 @@ and the header enters the slice's input register.
    E0     header in the input register of ``mel_fab_if``
    E1     way SRAMs capture the read address ``stream[5:0]`` (data about
           240 ps later, the typical 218 ps with a 10% derate, estimate)
-   E2     per-way differences and range checks registered, over the SRAM data
-          or a bypassed base
+   E2     per-way range checks against the SRAM data registered, with the
+          lowest hit way; the compares against the requests one, two and three
+          ahead, computed a cycle earlier from registers, replace the SRAM's
+          result for the ways those requests used
    E3     way chosen, slot encoded, SRAM write issued (written at E4), valid
           bit and round-robin pointer updated, slots written into the slot FIFO
    E4     open half-flit merged with the slots taken at this edge, pushed on
@@ -247,13 +249,14 @@ always the request's own line, so no bypass carries a computed sum.
    ========== ============================================ ==========================
    distance   where the later request reads the base       mechanism
    ========== ============================================ ==========================
-   1          its E2 coincides with the earlier E3         E2 also compares against
-                                                           the earlier line, and E3
-                                                           substitutes that result
-                                                           for the way it used
-   2          its E1 read precedes the write (E4)          E2 bypasses the registered
-                                                           way and line
-   3          its E1 read and the write share one edge     same bypass, so the SRAM's
+   1          its E2 coincides with the earlier E3         its compare against the
+                                                           earlier line, made at E1,
+                                                           replaces at E2 the result
+                                                           for the way that request
+                                                           chose
+   2          its E1 read precedes the write (E4)          same, against the line two
+                                                           ahead
+   3          its E1 read and the write share one edge     same, so the SRAM's
                                                            read-during-write is unused
    4 or more  SRAM data                                    none
    ========== ============================================ ==========================
@@ -295,6 +298,15 @@ packer's fit test to look at the header being written at this edge when the
 FIFO is empty. Without that look-ahead a whole pair is left behind at some
 edges, the residue reaches 6, and under the plain rule above the readies fall
 in one cycle of eight (875 headers per kcycle).
+
+The RTL takes the second form. Its fit test looks at the FIFO only, and its
+ready rule counts the headers in E0 and E1, the header that the readies may
+admit at this edge, and only the FIFO's backlog beyond the slots that the
+next edge is certain to move into the open half-flit; a request is let in
+while that reserve is at most 13 slots and a response while it is at most
+15. The packer sends the fabric interface a fit bit for each count of slots
+in flight, so that the ready registers beside the pins pick theirs. The
+workload run measures 1000 headers per kcycle in each class with it.
 
 Credit loop and landing depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,6 +18,7 @@ later in the named commit.
    t1     top   placement (slice views of s4)  cc05121                  +91.5     0         +23.8
    so1    slice routed, whole sign-off         1973e7e (RTL of cc05121) +14.7     0         +5.2 (FF) 0         0       10,505
    s5     slice placement, RTL restructured    e8aa0c4                  +7.1      0         +16.0
+   e1     slice equivalence (no figures)       0546b17
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
