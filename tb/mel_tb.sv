@@ -1330,7 +1330,8 @@ module mel_tb;
     end else if (stall_start_percent > 0 && rng.percent(stall_start_percent)) begin
       stall_left = rng.range(stall_min, stall_max);
     end
-    dl_tx_ready = stall_left == 0 && !force_ready_low && !(toggle_percent > 0 && rng.percent(toggle_percent))
+    // nothing is taken before the power-on reset has acted, since the output register starts at random
+    dl_tx_ready = checks_on && stall_left == 0 && !force_ready_low && !(toggle_percent > 0 && rng.percent(toggle_percent))
                   && !replay_active && !(replay_due() && half_state == 0) && !inject_mode
                   && (half_state == 1 || sent.size() < replay_capacity)
                   && (!arrival_check || dl_tx_valid !== 1'b1 || arrival_allows(dl_tx_data));
