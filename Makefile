@@ -65,3 +65,9 @@ top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views
 	signoff run signoff/top.toml
 
 signoff: slice-signoff top-signoff own-checks
+
+# the README's picture: the top after global placement and the scan stitch
+doc/layout.png: $(TOP_BUILD)/6_scan_stitch.odb scripts/picture.tcl
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_SLICE_LEF)" \
+	PICTURE_DEF=$(TOP_BUILD)/6_scan_stitch.def PICTURE_PNG=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
