@@ -583,6 +583,12 @@ They are recomputed from the slice outline that the first synthesis sets.
 For a slice of W by H um the same margins and channels give a die of
 (2W + 75) by (3H + 40) um and a notch of (W + 25) by (2H + 10) um.
 
+The slice as synthesized (43,050 cells, 16,797 flops, run ci2) is 133.92 by
+160.38 um at 52%, so the die placed by the flow is 337.82 by 521.10 um
+(176,000 um2 of box), with a notch of about 143.9 by 340.6 um, 28% of the box.
+The die follows the slice's LEF, and the top's floorplan script derives it
+from there with the margins and channels above.
+
 Margins and channels
 ~~~~~~~~~~~~~~~~~~~~
 
