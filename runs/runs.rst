@@ -19,7 +19,13 @@ later in the named commit.
    so1    slice routed, whole sign-off         1973e7e (RTL of cc05121) +14.7     0         +5.2 (FF) 0         0       10,505
    s5     slice placement, RTL restructured    e8aa0c4                  +7.1      0         +16.0
    e1     slice equivalence (no figures)       0546b17
+   p1     slice placement, clean clone         01ca7db                  +3.1      0         +15.8
+   p1     top   placement on the p1 slice      01ca7db                  +64.1     0         +24.2
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
 ``excerpts/``.
+
+Run p1 is ``make top-timing slice-timing`` on a clean clone of 01ca7db with four threads. Shift mode is clean
+at both levels (slice +9,062 ps, top +514.9 ps, hold as in func). It meets the placement target of -47 ps
+(5% of the period) at both levels.
