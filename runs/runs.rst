@@ -29,3 +29,7 @@ The records of these runs are the files beside this one. Short excerpts of the s
 Run p1 is ``make top-timing slice-timing`` on a clean clone of 01ca7db with four threads. Shift mode is clean
 at both levels (slice +9,062 ps, top +514.9 ps, hold as in func). It meets the placement target of -47 ps
 (5% of the period) at both levels.
+
+Runs ci2 and ci3 are ``.ci/run`` on clean clones of 82e9d36 and 01ca7db with an empty HOME: CI PASS in 13 and
+12 minutes. Both report the slice's equivalence proof as the listed miss ``slice_equivalence`` (no answer
+within 900 s).
