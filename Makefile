@@ -58,8 +58,8 @@ ci: lint check-model bench ci-slice-gate early check-floorplan
 	@echo "CI PASS"
 
 # own checks of what the sign-off command does not measure, each with its spoiled twin that must fail
-own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed \
-	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad
+own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed flat-timing \
+	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad
 
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views
 	signoff run signoff/top.toml

@@ -1,6 +1,6 @@
-# the top through placement: make top-place and top-timing, or make ci-top for the gate through global
-# placement with the floorplan check of both levels; it takes the kit settings, the content keys and the
-# slice's checkpoints from the slice's make include
+# the top: make top-place and top-timing, make top-route and top-gds for its back end, or make ci-top for the
+# gate through global placement with the floorplan check of both levels; it takes the kit settings, the content
+# keys and the slice's checkpoints from the slice's make include
 
 TOP_BUILD ?= build/top
 TOP_REPORTS = $(TOP_BUILD)/reports
@@ -13,13 +13,17 @@ TOP_SIGNAL_LAYERS = M2-M7
 SLICE_BUILD ?= build/slice
 
 # slice views
-# provisional views from the slice's latest checkpoint, one corner a session, written from the slice's
-# constraints without their input drivers; point TOP_SLICE_LEF and TOP_SLICE_LIB at the slice's own
-# abstract once its flow writes one
+# through placement, the slice's own views once its flow has written them, else provisional ones from its
+# latest checkpoint, one corner a session, written from the slice's constraints without their input drivers;
+# the back end always takes the slice's own, since the top's tree is balanced to their insertion delay
 TOP_VIEWS = $(TOP_BUILD)/slice_views
 TOP_SLICE_SOURCE ?= $(SLICE_BUILD)/7_place.odb
-TOP_SLICE_LEF ?= $(TOP_VIEWS)/mel_slice.lef
-TOP_SLICE_LIB ?= $(TOP_VIEWS)/mel_slice_ss.lib
+TOP_SLICE_FINAL ?= $(SLICE_BUILD)/views
+TOP_SLICE_VIEWS = $(if $(wildcard $(TOP_SLICE_FINAL)/mel_slice.lef),$(TOP_SLICE_FINAL),$(TOP_VIEWS))
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mel_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mel_slice_ss.lib
+TOP_FINAL_LEF = $(TOP_SLICE_FINAL)/mel_slice.lef
+TOP_FINAL_LIBS = $(TOP_SLICE_FINAL)/mel_slice_ss.lib $(TOP_SLICE_FINAL)/mel_slice_ff.lib
 TOP_VIEW_CORNERS = ss tt ff
 TOP_VIEW_LIBS_ss = $(KIT_SLOW_LIBS)
 TOP_VIEW_LIBS_tt = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
@@ -31,7 +35,8 @@ TOP_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LEF=$(TOP_SLICE
 
 .PRECIOUS: $(TOP_BUILD)/%.key $(TOP_BUILD)/timing_%.key $(TOP_VIEWS)/%.key
 
-.PHONY: top-views top-synth top-place top-timing check-floorplan check-floorplan-placed check-floorplan-bad top-early ci-top top-clean
+.PHONY: top-views top-synth top-place top-timing top-cts top-route top-finish top-gds check-floorplan \
+	check-floorplan-placed check-floorplan-bad top-early ci-top top-clean
 
 $(TOP_VIEWS)/views.key: $(TOP_SLICE_SOURCE) FORCE
 	$(call content_key,$< flow/top/slice_views.tcl $(FLOW_COMMON)/kit.tcl $(SLICE_SDC),$(KIT_SLOW_LIBS))
@@ -80,6 +85,46 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 		STAGE_IN=$(TOP_BUILD)/$(TOP_INPUT_$(1)) STAGE_OUT=$(TOP_BUILD)/$(1))
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# clock tree, routing and finish, timed at SS and FF together with the slice's own views, and with the layout
+# tool's own settings for them
+TOP_BACKEND = 8_cts 9_route 10_finish
+TOP_SCRIPT_8_cts = cts
+TOP_SCRIPT_9_route = route
+TOP_SCRIPT_10_finish = finish
+TOP_INPUT_8_cts = 7_place.odb
+TOP_INPUT_9_route = 8_cts.odb
+TOP_INPUT_10_finish = 9_route.odb
+TOP_PRODUCTS_10_finish = final.odb final.def final.v final.spef
+TOP_BACKEND_FILES = flow/top/corners.tcl flow/top/balance.tcl $(TOOLS_DIR)/top_backend.tcl $(TOP_FINAL_LIBS)
+TOP_BACKEND_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LIB=$(word 1,$(TOP_FINAL_LIBS)) \
+	TOP_SLICE_FAST_LIB=$(word 2,$(TOP_FINAL_LIBS)) TOP_LAYOUT_SETTINGS=$(TOOLS_DIR)/top_backend.tcl
+
+define top_backend_stage
+$(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_FINAL_LIBS) FORCE
+	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_BACKEND_FILES) $(TOP_COMMON) $(TOP_SDC),$(KIT_SLOW_LIBS) \
+		$(KIT_FAST_LIBS) $(KIT_DONT_USE) $(KIT_FILL_CELLS) $(TOP_SIGNAL_LAYERS))
+
+$(TOP_BUILD)/$(1).odb $(addprefix $(TOP_BUILD)/,$(TOP_PRODUCTS_$(1))) &: $(TOP_BUILD)/$(1).key
+	@mkdir -p $(TOP_REPORTS)
+	$$(call layout,flow/top/$(TOP_SCRIPT_$(1)).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BACKEND_VARIABLES) STAGE_SDC=$(TOP_SDC) \
+		STAGE_REPORTS=$(TOP_REPORTS) STAGE_IN=$(TOP_BUILD)/$(TOP_INPUT_$(1)) STAGE_OUT=$(TOP_BUILD)/$(1) \
+		STAGE_FINAL=$(TOP_BUILD)/final)
+endef
+$(foreach stage,$(TOP_BACKEND),$(eval $(call top_backend_stage,$(stage))))
+
+# gds: the routed top with the kit's cell layouts and the slice's own GDS at its four placements
+TOP_GDS_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_FINAL_LEF)
+TOP_GDS_INPUTS = flow/top/assemble_gds.py $(KIT_LAYER_TECH) $(TOP_GDS_LEFS) $(KIT_CELL_GDS) $(SLICE_BUILD)/final.gds
+
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(TOP_FINAL_LEF) FORCE
+	$(call content_key,$< $(TOP_GDS_INPUTS),$(KIT_EMPTY_CELLS))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	$(KLAYOUT_PYTHON) flow/top/assemble_gds.py --def $(TOP_BUILD)/final.def --top $(TOP_NAME) --tech $(KIT_LAYER_TECH) \
+		--lef $(TOP_GDS_LEFS) --gds $(KIT_CELL_GDS) --block mel_slice --block-gds $(SLICE_BUILD)/final.gds \
+		--placements 4 --empty $(KIT_EMPTY_CELLS) --out $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; false; }
+	@grep -E '^(wrote|  mel_slice)' $(TOP_BUILD)/gds.log
 
 # timing of the placed top in each sign-off mode
 $(TOP_BUILD)/timing_%.key: $(TOP_BUILD)/7_place.odb FORCE
@@ -140,6 +185,10 @@ top-views: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-place: $(TOP_BUILD)/7_place.odb
 top-timing: $(foreach mode,$(TOP_MODES),$(TOP_REPORTS)/timing_$(mode).tsv)
+top-cts: $(TOP_BUILD)/8_cts.odb
+top-route: $(TOP_BUILD)/9_route.odb
+top-finish: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
 
 TOP_GATE_START := $(shell date +%s)
 ci-top: check-floorplan

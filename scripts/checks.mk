@@ -105,3 +105,56 @@ vt-share-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	$(call must_fail,python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --level spoiled tests/cases/vt_share_bad.v \
 		> $(CHECKS_BUILD)/vt_share_bad.log 2>&1,$(CHECKS_BUILD)/vt_share_bad.log,PASS|FAIL,^spoiled.*FAIL|FAIL at 1 of 1)
+
+# flat timing across both levels
+# the top's and the slice's final netlists, the slice's under each of its four placements, one mode and corner
+# a session; each level's parasitics come from its sign-off run where those are newer than its final
+# database, else from an extraction here. The slice's port budgets are held at every placement
+.PHONY: flat-timing flat-timing-bad
+
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+FLAT_SIGNOFF_TOP ?= build/signoff/top
+FLAT_SIGNOFF_SLICE ?= build/signoff/slice
+FLAT_SESSIONS = func_ss func_ff shift_ss shift_ff
+FLAT_LIBS_ss = $(KIT_SLOW_LIBS)
+FLAT_LIBS_ff = $(KIT_FAST_LIBS)
+FLAT_SIGNOFF_CORNER_ss = SS
+FLAT_SIGNOFF_CORNER_ff = FF
+FLAT_RESULT = flat timing [a-z]+ [a-z]+: (setup|hold|mean|budgets of|PASS|FAIL)
+FLAT_VARIABLES = FLAT_TOP=mel_top FLAT_SLICE=mel_slice FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v \
+	FLAT_SLICE_NETLIST=$(SLICE_BUILD)/final.v FLAT_BUDGETS=signoff/slice.toml
+
+$(FLAT_BUILD)/top.spef: $(TOP_BUILD)/final.odb
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/top_spef.log,FLAT_EXTRACT=$< \
+		FLAT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLAT_SPEF=$@)
+
+$(FLAT_BUILD)/slice.spef: $(SLICE_BUILD)/final.odb
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/slice_spef.log,FLAT_EXTRACT=$< \
+		FLAT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLAT_SPEF=$@)
+
+# $(call flat_spef,level,final database,sign-off folder,corner): a shell command that sets the level's SPEF
+flat_spef = $(1)_spef=$(3)/parasitics/$(FLAT_SIGNOFF_CORNER_$(4)).spef; \
+	[ "$$$(1)_spef" -nt $(2) ] || $(1)_spef=$(FLAT_BUILD)/$(1).spef
+
+# $(call flat_session,mode,corner,folder,more variables): a shell command for one session, 0 when it passes
+flat_session = $(call flat_spef,top,$(TOP_BUILD)/final.odb,$(FLAT_SIGNOFF_TOP),$(2)); \
+	$(call flat_spef,slice,$(SLICE_BUILD)/final.odb,$(FLAT_SIGNOFF_SLICE),$(2)); \
+	$(FLAT_VARIABLES) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=constraints/top_$(1).sdc \
+	FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef FLAT_SUMMARY=$(3)/$(1)_$(2).tsv FLAT_PATHS=$(3)/$(1)_$(2) \
+	FLAT_BUDGET_TABLE=$(3)/budgets_$(1)_$(2).tsv $(4) $(PNR) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+
+# $(call flat_timing,folder,sessions,more variables): every session, then their logs in one; 0 when all pass
+flat_timing = mkdir -p $(1) && status=0 && \
+	{ $(foreach session,$(2),$(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(1),$(3)) || status=1;) } ; \
+	cat $(foreach session,$(2),$(1)/$(session).log) > $(1)/flat_timing.log; test $$status -eq 0
+
+FLAT_INPUTS = $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb $(FLAT_BUILD)/top.spef $(FLAT_BUILD)/slice.spef
+
+flat-timing: $(FLAT_INPUTS)
+	$(call timed,$(call flat_timing,$(FLAT_BUILD),$(FLAT_SESSIONS),),$(FLAT_BUILD)/flat_timing.log,$(FLAT_RESULT))
+
+# the same at SS in functional mode, with 350 ps more on the top's wire into u_slice2/sp_rx_valid
+# (tests/cases/flat_timing_bad.tcl): only that placement's pin may miss its budget there
+flat-timing-bad: $(FLAT_INPUTS)
+	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_bad.tcl),\
+		$(FLAT_BUILD)/bad/flat_timing.log,budget of u_slice[0-9]/sp_rx_valid ,u_slice2/sp_rx_valid )
