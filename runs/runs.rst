@@ -21,6 +21,8 @@ later in the named commit.
    e1     slice equivalence (no figures)       0546b17
    p1     slice placement, clean clone         01ca7db                  +3.1      0         +15.8
    p1     top   placement on the p1 slice      01ca7db                  +64.1     0         +24.2
+   t2     top   routed, GDS (slice of so1)     c0e467a (scratch)        +14.8     0         +5.2      0         0
+   f1     both  flat timing, func SS           c0e467a (scratch)        +30.3               +4.2 (FF)
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
