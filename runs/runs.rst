@@ -35,3 +35,4 @@ at both levels (slice +9,062 ps, top +514.9 ps, hold as in func). It meets the p
 Runs ci2 and ci3 are ``.ci/run`` on clean clones of 82e9d36 and 01ca7db with an empty HOME: CI PASS in 13 and
 12 minutes. Both report the slice's equivalence proof as the listed miss ``slice_equivalence`` (no answer
 within 900 s).
+Run ci4, the same on c0e467a with the top's back end, also passed in 12 minutes.
