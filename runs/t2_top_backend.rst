@@ -25,7 +25,8 @@ Routing: global route left 41 gcell edges over their adjusted capacity and none 
 route ended with no violation and no antenna fault. A VSS strap on M5 stood 6 nm from the data-link pins on the
 notch's west edge and left 10 violations; the route stage now removes the 30 supply vias within 0.1 um of a top
 pin, a workaround whose real fix belongs in the grid script. The top's own final timing is setup +14.8 ps and hold
-+5.2 ps; the sign-off command's slack, electrical and clocks checks passed (+12.0 and +2.2 ps). DRC and LVS of
++5.2 ps; the sign-off command's slack, electrical and clocks checks passed (+12.0 and +2.2 ps; excerpt in
+``excerpts/top_timing_t2.txt``). DRC and LVS of
 the assembled GDS were not run.
 
 Flat timing (f1), both netlists with each placement's parasitics, one corner a session:
