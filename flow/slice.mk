@@ -46,7 +46,7 @@ endef
 
 SLICE_COMMON = $(addprefix $(FLOW_COMMON)/,kit.tcl macros.tcl pins.tcl scan.tcl timing.tcl)
 
-.PHONY: FORCE slice-synth slice-place slice-timing slice-cts slice-route slice-finish slice-gds slice-views \
+.PHONY: FORCE slice-synth slice-place slice-timing slice-cts slice-route slice-eco slice-finish slice-gds slice-views \
 	slice-signoff ci-slice slice-clean
 
 # synthesis
@@ -101,12 +101,13 @@ $(SLICE_BUILD)/equivalence.key: $(SLICE_BUILD)/6_scan_stitch.odb FORCE
 $(SLICE_BUILD)/equivalence/equivalence.log: $(SLICE_BUILD)/equivalence.key
 	$(call equivalence,$(SLICE_TOP),$(SLICE_RTL),$(SLICE_BUILD)/6_scan_stitch.v,$(SLICE_BUILD)/1_synth_stages,$(SLICE_BUILD)/equivalence,$(KIT_SLOW_LIBS),$(TOOLS_DIR)/slice_equivalence.yaml,scan_out)
 
-# clock tree, routing and finish, timed at SS and FF together
-SLICE_BACKEND = 8_cts 9_route 10_finish
+# clock tree, routing, the repair on the routed database and finish, timed at SS and FF together
+SLICE_BACKEND = 8_cts 9_route 10_eco 11_finish
 SLICE_INPUT_8_cts = 7_place.odb
 SLICE_INPUT_9_route = 8_cts.odb
-SLICE_INPUT_10_finish = 9_route.odb
-SLICE_PRODUCTS_10_finish = final.odb final.def final.v
+SLICE_INPUT_10_eco = 9_route.odb
+SLICE_INPUT_11_finish = 10_eco.odb
+SLICE_PRODUCTS_11_finish = final.odb final.def final.v
 
 define slice_backend_stage
 $(SLICE_BUILD)/$(1).key: $(SLICE_BUILD)/$(SLICE_INPUT_$(1)) FORCE
@@ -160,6 +161,7 @@ slice-place: $(SLICE_BUILD)/7_place.odb
 slice-timing: $(foreach mode,$(SLICE_MODES),$(SLICE_REPORTS)/timing_$(mode).tsv)
 slice-cts: $(SLICE_BUILD)/8_cts.odb
 slice-route: $(SLICE_BUILD)/9_route.odb
+slice-eco: $(SLICE_BUILD)/10_eco.odb
 slice-finish: $(SLICE_BUILD)/final.def
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib)

@@ -16,10 +16,12 @@ estimate_parasitics -global_routing
 report_corner_timing global_route_before_repair
 
 # repair on global routes
+# extracted wires read up to 20 ps slower than the global-route estimate on the fabric input paths, so both
+# repairs keep 20 ps of setup in hand, and hold repair never spends it
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10 -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]
 estimate_parasitics -global_routing
