@@ -8,6 +8,8 @@ TOP_NAME = mel_top
 TOP_RTL = $(addprefix rtl/,mel_top.sv mel_tx_arb.sv mel_rx_bcast.sv mel_ring_node.sv mel_cfg_bus.sv \
 	mel_reset_ctrl.sv mel_sync.sv mel_clock_gate.sv)
 TOP_SDC = constraints/top.sdc
+# the layout stages also time every slice pin against the slice's port budgets
+TOP_FLOW_SDC = constraints/top_flow.sdc
 TOP_MODES = func shift
 TOP_SIGNAL_LAYERS = M2-M7
 SLICE_BUILD ?= build/slice
@@ -76,11 +78,11 @@ TOP_INPUT_7_place = 6_scan_stitch.odb
 
 define top_stage
 $(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_SLICE_LEF) FORCE
-	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_SETTINGS) $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(KIT_SLOW_LIBS) $(KIT_DONT_USE) $(TOP_SIGNAL_LAYERS))
+	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_SETTINGS) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(KIT_SLOW_LIBS) $(KIT_DONT_USE) $(TOP_SIGNAL_LAYERS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	@mkdir -p $(TOP_REPORTS)
-	$$(call layout,flow/top/$(TOP_SCRIPT_$(1)).tcl,$(TOP_BUILD)/$(1).log,$(TOP_VARIABLES) STAGE_SDC=$(TOP_SDC) \
+	$$(call layout,flow/top/$(TOP_SCRIPT_$(1)).tcl,$(TOP_BUILD)/$(1).log,$(TOP_VARIABLES) STAGE_SDC=$(TOP_FLOW_SDC) \
 		STAGE_REPORTS=$(TOP_REPORTS) STAGE_NETLIST=$(TOP_BUILD)/1_synth.v \
 		STAGE_IN=$(TOP_BUILD)/$(TOP_INPUT_$(1)) STAGE_OUT=$(TOP_BUILD)/$(1))
 endef
@@ -102,12 +104,12 @@ TOP_BACKEND_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LIB=$(w
 
 define top_backend_stage
 $(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_FINAL_LIBS) FORCE
-	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_BACKEND_FILES) $(TOP_COMMON) $(TOP_SDC),$(KIT_SLOW_LIBS) \
+	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_BACKEND_FILES) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC),$(KIT_SLOW_LIBS) \
 		$(KIT_FAST_LIBS) $(KIT_DONT_USE) $(KIT_FILL_CELLS) $(TOP_SIGNAL_LAYERS))
 
 $(TOP_BUILD)/$(1).odb $(addprefix $(TOP_BUILD)/,$(TOP_PRODUCTS_$(1))) &: $(TOP_BUILD)/$(1).key
 	@mkdir -p $(TOP_REPORTS)
-	$$(call layout,flow/top/$(TOP_SCRIPT_$(1)).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BACKEND_VARIABLES) STAGE_SDC=$(TOP_SDC) \
+	$$(call layout,flow/top/$(TOP_SCRIPT_$(1)).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BACKEND_VARIABLES) STAGE_SDC=$(TOP_FLOW_SDC) \
 		STAGE_REPORTS=$(TOP_REPORTS) STAGE_IN=$(TOP_BUILD)/$(TOP_INPUT_$(1)) STAGE_OUT=$(TOP_BUILD)/$(1) \
 		STAGE_FINAL=$(TOP_BUILD)/final)
 endef

@@ -95,9 +95,9 @@ set near_edge [expr {$receive_x + $macro_width + $halo + 0.54}]
 create_blockage -max_density 50 -region [list $near_edge $column_bottom [expr {$near_edge + $strip}] $column_top]
 
 # pins
-# fabric ports on the west edge and spine ports on the east edge, on M4; the transmit side takes the northern
-# half of both edges and the receive side the southern half, each ordered outward from the middle, so that the
-# control bits sit near clk and a slice that stands mirrored north to south keeps that order about its middle
+# fabric ports on the west edge and spine ports on the east edge, on M4; on the spine edge the transmit side
+# takes the northern half and the receive side the southern half, each ordered outward from the middle, so that
+# the control bits sit near clk and a slice that stands mirrored north to south keeps that order about its middle
 set middle [expr {$die_height / 2}]
 set top [expr {$die_height - 4}]
 set bottom 4.0
@@ -117,8 +117,12 @@ set fabric_transmit [concat [port_bits fab_req_hdr*] fab_req_valid fab_req_ready
     [port_bits fab_rsp_hdr*] fab_rsp_valid fab_rsp_ready]
 set fabric_receive [concat fab_rx_rsp_valid [lreverse [port_bits fab_rx_rsp_hdr*]] \
     fab_rx_req_valid [lreverse [port_bits fab_rx_req_hdr*]]]
-place_edge_pins $fabric_transmit west $top [expr {$middle + 1.5}] M4 $length
-place_edge_pins $fabric_receive west [expr {$middle - 1.5}] $bottom M4 $length
+# the fabric ports keep to the northern 70 um of the west edge, so that u_slice0, whose ports stand on the
+# die's north edge, reaches them within the fabric budget; its receive outputs, the more loaded side, come
+# first from the north
+set fabric_span 70
+place_edge_pins $fabric_receive west $top [expr {$top - $fabric_span / 2 + 0.5}] M4 $length
+place_edge_pins $fabric_transmit west [expr {$top - $fabric_span / 2 - 0.5}] [expr {$top - $fabric_span}] M4 $length
 
 place_edge_pins {clk} east $middle $middle M4 $length
 place_edge_pins {rst_n} east [expr {$middle - 0.2}] [expr {$middle - 0.2}] M4 $length
