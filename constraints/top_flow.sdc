@@ -40,13 +40,13 @@ foreach slice [get_cells -quiet {u_slice0 u_slice1 u_slice2 u_slice3}] {
 
     # a slice input is a top output, due the slice's share of the cycle before the next edge
     foreach {pins budget} [list $spine_inputs $slice_spine_budget $outer_inputs $slice_outer_budget] {
-        set_output_delay {*}$core_outside -add_delay -max [expr {$period_ps - 30 - $budget - $derate_gap_late}] $pins
-        set_output_delay {*}$core_outside -add_delay -min [expr {8 + $derate_gap_early}] $pins
+        set_output_delay {*}$core_outside -max [expr {$period_ps - 30 - $budget - $derate_gap_late}] $pins
+        set_output_delay {*}$core_outside -min [expr {8 + $derate_gap_early}] $pins
     }
 
     # a slice output is a top input, arriving the slice's share of the cycle after the edge
     foreach {pins budget} [list $spine_outputs $slice_spine_budget $outer_outputs $slice_outer_budget] {
-        set_input_delay {*}$core_outside -add_delay -max [expr {$period_ps - 30 - $budget - $derate_gap_late}] $pins
-        set_input_delay {*}$core_outside -add_delay -min [expr {8 + $derate_gap_early}] $pins
+        set_input_delay {*}$core_outside -max [expr {$period_ps - 30 - $budget - $derate_gap_late}] $pins
+        set_input_delay {*}$core_outside -min [expr {8 + $derate_gap_early}] $pins
     }
 }
