@@ -32,6 +32,8 @@ endef
 # the checker refuses inputs in its own folder and paths through links, so it runs in the real folder with
 # its inputs one below; the port is taken off the reference and off a copy of the netlist, and cells
 # without function (taps) off that copy too
+# the job lets an x of the reference take any value, as the netlist may, so the findings that make such an
+# x (reads past an end, undriven nets) are shown beside the verdict
 define equivalence
 	rm -rf $(5)/in && mkdir -p $(5)/in
 	gatesyn ref --threads $(THREADS) --top $(1) $(addprefix --lib ,$(6)) --remove-port $(8) \
@@ -46,6 +48,7 @@ define equivalence
 		-e "s|@LIBRARIES@|$(foreach lib,$(6),'$(lib)',)|" -e "s|,\]|]|" $(7) > $(5)/job.yaml
 	cd "$$(realpath $(5))" && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -5 equivalence.log; false; }
 	@grep -E 'Verdict' $(5)/equivalence.log
+	@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(5)/in/findings.txt || true
 endef
 
 # the equivalence log's line when the proof ran out of budget without an answer either way
