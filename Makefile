@@ -59,15 +59,15 @@ ci: lint check-model bench ci-slice-gate early check-floorplan
 
 # own checks of what the sign-off command does not measure, each with its spoiled twin that must fail
 own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed flat-timing \
-	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad
+	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad flat-timing-skew-bad
 
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views
 	signoff run signoff/top.toml
 
 signoff: slice-signoff top-signoff own-checks
 
-# the README's picture: the top after global placement and the scan stitch
-doc/layout.png: $(TOP_BUILD)/6_scan_stitch.odb scripts/picture.tcl
+# the README's picture: the routed top
+doc/layout.png: $(TOP_BUILD)/final.def scripts/picture.tcl
 	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_SLICE_LEF)" \
-	PICTURE_DEF=$(TOP_BUILD)/6_scan_stitch.def PICTURE_PNG=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1

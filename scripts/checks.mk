@@ -109,8 +109,9 @@ vt-share-bad:
 # flat timing across both levels
 # the top's and the slice's final netlists, the slice's under each of its four placements, one mode and corner
 # a session; each level's parasitics come from its sign-off run where those are newer than its final
-# database, else from an extraction here. The slice's port budgets are held at every placement
-.PHONY: flat-timing flat-timing-bad
+# database, else from an extraction here. The slice's port budgets are held at every placement, and its port
+# registers near the mean clock arrival
+.PHONY: flat-timing flat-timing-bad flat-timing-skew-bad
 
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
 FLAT_SIGNOFF_TOP ?= build/signoff/top
@@ -120,7 +121,7 @@ FLAT_LIBS_ss = $(KIT_SLOW_LIBS)
 FLAT_LIBS_ff = $(KIT_FAST_LIBS)
 FLAT_SIGNOFF_CORNER_ss = SS
 FLAT_SIGNOFF_CORNER_ff = FF
-FLAT_RESULT = flat timing [a-z]+ [a-z]+: (setup|hold|mean|budgets of|PASS|FAIL)
+FLAT_RESULT = flat timing [a-z]+ [a-z]+: (setup|hold|mean|budgets of|skew of|clock pins|PASS|FAIL)
 FLAT_VARIABLES = FLAT_TOP=mel_top FLAT_SLICE=mel_slice FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v \
 	FLAT_SLICE_NETLIST=$(SLICE_BUILD)/final.v FLAT_BUDGETS=signoff/slice.toml
 
@@ -141,7 +142,7 @@ flat_session = $(call flat_spef,top,$(TOP_BUILD)/final.odb,$(FLAT_SIGNOFF_TOP),$
 	$(call flat_spef,slice,$(SLICE_BUILD)/final.odb,$(FLAT_SIGNOFF_SLICE),$(2)); \
 	$(FLAT_VARIABLES) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=constraints/top_$(1).sdc \
 	FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef FLAT_SUMMARY=$(3)/$(1)_$(2).tsv FLAT_PATHS=$(3)/$(1)_$(2) \
-	FLAT_BUDGET_TABLE=$(3)/budgets_$(1)_$(2).tsv $(4) $(PNR) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+	FLAT_BUDGET_TABLE=$(3)/budgets_$(1)_$(2).tsv FLAT_SKEW_TABLE=$(3)/skew_$(1)_$(2).tsv $(4) $(PNR) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 # $(call flat_timing,folder,sessions,more variables): every session, then their logs in one; 0 when all pass
 flat_timing = mkdir -p $(1) && status=0 && \
@@ -158,3 +159,11 @@ flat-timing: $(FLAT_INPUTS)
 flat-timing-bad: $(FLAT_INPUTS)
 	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_bad.tcl),\
 		$(FLAT_BUILD)/bad/flat_timing.log,budget of u_slice[0-9]/sp_rx_valid ,u_slice2/sp_rx_valid )
+
+# the same at SS in functional mode, with 30 ps on the top's clock wire into u_slice0, under 1 ps as routed
+# (tests/cases/flat_timing_skew_bad.tcl): only that placement may leave the skew limit, and only its pin may
+# spread the four clock pins
+FLAT_SKEW_FAILURE = skew of u_slice[0-9]: .*FAIL|clock pins .*FAIL
+flat-timing-skew-bad: $(FLAT_INPUTS)
+	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/skew_bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_skew_bad.tcl),\
+		$(FLAT_BUILD)/skew_bad/flat_timing.log,$(FLAT_SKEW_FAILURE),skew of u_slice0:|u_slice0 farthest)

@@ -221,9 +221,141 @@ if {$mode ne "func"} {
     close $table
 }
 
+# clock balance at the slice ports
+# the slice's budgets count from the mean clock arrival and allow 10 ps of clock imbalance on every slice path
+# (the specification, section Port budgets), so the port registers of each placement must lie within 10 ps of
+# that mean on average. The four clock pins are matched within 10 ps (section Clocking). Both limits are held at
+# FF too, where the tree is faster
+set skew_limit 10.0
+set pin_spread_limit 10.0
+
+# arrivals are taken midway between early and late, as the mean clock arrival is
+proc midway {pin} {
+    expr {[tcl::mathop::+ {*}[clock_arrival $pin clk]] / 2}
+}
+
+proc average {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# register clock pins of the cells that hold the given pins; clock gates and two-clock macros have none
+proc registers_of {pins} {
+    set found {}
+    foreach pin $pins {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $clock_pins] == 1} {
+            lappend found [get_full_name [lindex $clock_pins 0]]
+        }
+    }
+    lsort -unique $found
+}
+
+proc net_pins {net direction} {
+    lmap leaf [get_pins -of_objects $net] {
+        if {[get_property $leaf direction] ne $direction} continue
+        set leaf
+    }
+}
+
+set mean_arrival [mean_clock_arrival clk]
+set arrivals {}
+set pin_arrivals {}
+set skew_misses 0
+set worst_offset 0.0
+set table [open $::env(FLAT_SKEW_TABLE) w]
+puts $table "placement\tpin_early_ps\tpin_late_ps\tpin_slew_ps\tport_registers\tmean_ps\tleast_ps\tgreatest_ps\tinside_ps\toffset_ps\tlimit_ps\ttop_registers\ttop_mean_ps\tskew_least_ps\tskew_greatest_ps\tresult"
+foreach slice $slices {
+    # the timer gives a hierarchical pin its driver's arrival, which leaves out the top's wire to the pin, so
+    # the pin is read at the first cells inside
+    set roots [net_pins [get_nets $slice/clk] input]
+    set pin_early [tcl::mathfunc::min {*}[lmap root $roots { lindex [clock_arrival $root clk] 0 }]]
+    set pin_late [tcl::mathfunc::max {*}[lmap root $roots { lindex [clock_arrival $root clk] 1 }]]
+    set pin_slew [tcl::mathfunc::max {*}[numbers [concat {*}[lmap root $roots { edge_values $root slew_max }]]]]
+    set pin_arrival [expr {($pin_early + $pin_late) / 2}]
+    dict set pin_arrivals $slice $pin_arrival
+
+    # port registers inside, and the top's registers on the far side of the same pins
+    set own {}
+    set far {}
+    set skews {}
+    foreach pin [get_pins $slice/*] {
+        set direction [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+        set leaves [net_pins [get_nets [get_full_name $pin]] $direction]
+        if {![llength $leaves]} continue
+        if {[llength [lmap leaf $leaves { if {[llength [get_property $leaf clocks]]} { set leaf } else continue }]]} continue
+        if {[llength [lmap leaf $leaves { if {[sta::pin_sim_logic_value $leaf] in {0 1}} { set leaf } else continue }]]} continue
+        if {$direction eq "input"} {
+            set inner [registers_of [get_fanout -from $leaves -endpoints_only]]
+            set outer [registers_of [get_fanin -to [net_pins [get_nets -of_objects $pin] output] -startpoints_only]]
+        } else {
+            set inner [registers_of [get_fanin -to $leaves -startpoints_only]]
+            set outer [registers_of [get_fanout -from [net_pins [get_nets -of_objects $pin] input] -endpoints_only]]
+        }
+        foreach register [concat $inner $outer] {
+            if {![dict exists $arrivals $register]} {
+                dict set arrivals $register [midway [get_pins $register]]
+            }
+        }
+        foreach register $inner {
+            dict set own $register [dict get $arrivals $register]
+        }
+        foreach register $outer {
+            dict set far $register [dict get $arrivals $register]
+        }
+        # slice register less top register
+        foreach register $inner {
+            foreach other $outer {
+                lappend skews [expr {[dict get $arrivals $register] - [dict get $arrivals $other]}]
+            }
+        }
+    }
+    if {![dict size $own]} {
+        error "no register inside the pins of $slice"
+    }
+
+    set values [dict values $own]
+    set own_mean [average $values]
+    set offset [expr {$own_mean - $mean_arrival}]
+    set far_mean [expr {[dict size $far] ? [format %.1f [average [dict values $far]]] : ""}]
+    set skew_range [expr {[llength $skews] ? [list [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]] : {0 0}}]
+    set worst_offset [expr {max($worst_offset, abs($offset))}]
+    set result [expr {abs($offset) <= $skew_limit ? "fits" : "exceeds"}]
+    puts $table [format "%s\t%.1f\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%d\t%s\t%.1f\t%.1f\t%s" $slice \
+        $pin_early $pin_late $pin_slew [llength $values] $own_mean [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] [expr {$own_mean - $pin_arrival}] $offset $skew_limit [dict size $far] \
+        $far_mean {*}$skew_range $result]
+    set line [format "%s skew of %s: clock pin at %.1f ps, %d port registers from %.1f to %.1f ps with mean %.1f ps, %+.1f ps off the mean arrival %.1f ps against %.1f, %d top registers with pairs from %+.1f to %+.1f ps" \
+        $prefix $slice $pin_arrival [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        $own_mean $offset $mean_arrival $skew_limit [dict size $far] {*}$skew_range]
+    if {$result eq "exceeds"} {
+        incr skew_misses
+        append line ", FAIL"
+    }
+    puts $line
+}
+close $table
+
+# spread of the four clock pins, with the one farthest from their average
+set pin_values [dict values $pin_arrivals]
+set pin_spread [expr {[tcl::mathfunc::max {*}$pin_values] - [tcl::mathfunc::min {*}$pin_values]}]
+set pin_average [average $pin_values]
+set farthest [lindex [lsort -real -decreasing -index 1 [lmap {slice arrival} $pin_arrivals {
+    list $slice [expr {abs($arrival - $pin_average)}]
+}]] 0 0]
+set line [format "%s clock pins of the placements from %.1f to %.1f ps, spread %.1f ps against %.1f" $prefix \
+    [tcl::mathfunc::min {*}$pin_values] [tcl::mathfunc::max {*}$pin_values] $pin_spread $pin_spread_limit]
+set spread_miss [expr {$pin_spread > $pin_spread_limit}]
+if {$spread_miss} {
+    append line ", $farthest farthest, FAIL"
+}
+puts $line
+
 puts $summary [format "%s\t%s\tbudgets\t\t\t%d" $mode $corner $budget_misses]
+puts $summary [format "%s\t%s\tclock pins\t%.1f\t\t%d" $mode $corner $pin_spread $spread_miss]
+puts $summary [format "%s\t%s\tskew\t%.1f\t\t%d" $mode $corner $worst_offset $skew_misses]
 close $summary
-if {$failures || $budget_misses} {
+if {$failures || $budget_misses || $skew_misses || $spread_miss} {
     puts "$prefix FAIL"
     exit 1
 }
