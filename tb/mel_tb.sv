@@ -165,6 +165,15 @@ module mel_tb;
   bit checks_on = 1'b0;
   bit ring_checks_on = 1'b0;
   int ways = 4;
+
+  // the design's own assertions start once both resets have acted: every flop starts at a random value, and
+  // the distributed resets reach the registers that disable them a few edges after the reset pins
+  initial begin
+    $assertoff;
+    repeat (RESET_ACT) @(posedge clk);
+    repeat (RING_RESET_ACT) @(posedge ring_clk);
+    $asserton;
+  end
   bit ways_known = 1'b0;
   mel_tx_cache cache [4];
 
