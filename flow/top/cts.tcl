@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # leaves of up to 32 registers within 40 um: with the default clusters, two leaves of 57 registers behind the
 # arbiter's clock gate reached 64 ps of slew at TT
 set_max_transition 55 -clock_path [all_clocks]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -balance_levels \
     -sink_clustering_size 32 -sink_clustering_max_diameter 40
 
 # port budgets from the built tree

@@ -60,10 +60,11 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# rows inside the notch are cut back to its west edge
+# rows inside the notch, and the two rows just above it, are cut back to its west edge; the grid can't drop
+# vias onto rails that close to the obstruction, so cells there were fed along the rails from the spine
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= [to_dbu $notch_top] || [$box xMax] <= [to_dbu $east_x]} continue
+    if {[$box yMin] >= [to_dbu [expr {$notch_top + $top_notch_row_gap}]] || [$box xMax] <= [to_dbu $east_x]} continue
     set name [$row getName]
     set site [$row getSite]
     set origin [$row getOrigin]

@@ -48,7 +48,8 @@ foreach net {VDD VSS} {
 
 # bumps
 # a square array over the L at top_bump_pitch, power and ground alternating like a checkerboard; a bump
-# feeds the grid at each strap of its net under its pad, on the top mesh layer
+# feeds the grid on the top mesh layer at each strap of its net under its pad, at the pad's middle and a
+# quarter of its size either side, since the pad meets the strap along its whole length
 proc straps {net_name layer_name} {
     set found {}
     foreach swire [[$::block findNet $net_name] getSWires] {
@@ -83,7 +84,10 @@ for {set row 0} {$row < $rows} {incr row} {
             lassign $strap x0 y0 x1 y1
             set centre [expr {($x0 + $x1) / 2}]
             if {abs($centre - $x) > $half || $y < $y0 || $y > $y1} continue
-            lappend points [list $upper_layer [format %.3f $centre] [format %.3f $y]]
+            foreach along [list [expr {$y - $half / 2}] $y [expr {$y + $half / 2}]] {
+                if {$along < $y0 || $along > $y1} continue
+                lappend points [list $upper_layer [format %.3f $centre] [format %.3f $along]]
+            }
         }
         if {![llength $points]} {
             error "bump at $x $y has no $net strap under it"

@@ -9,6 +9,7 @@ set top_spine 30.0
 set top_core_inset 1.08
 set top_slice_halo 1.08
 set top_notch_clearance 0.2
+set top_notch_row_gap 0.5
 set top_tap_distance 25
 set top_site asap7sc7p5t
 set top_tap_cell TAPCELL_ASAP7_75t_R
