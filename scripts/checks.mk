@@ -167,3 +167,33 @@ FLAT_SKEW_FAILURE = skew of u_slice[0-9]: .*FAIL|clock pins .*FAIL
 flat-timing-skew-bad: $(FLAT_INPUTS)
 	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/skew_bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_skew_bad.tcl),\
 		$(FLAT_BUILD)/skew_bad/flat_timing.log,$(FLAT_SKEW_FAILURE),skew of u_slice0:|u_slice0 farthest)
+
+# static ir drop of the top's own grid at TT, from the bumps to the slices' supply pins and the top's cells
+# the slice's share is judged inside the slice, so each placement draws the slice's power at its pins: its cells
+# from the slice's sign-off run, its SRAMs at the specification's estimate
+.PHONY: top-ir top-ir-bad
+
+TOP_IR_BUILD = $(CHECKS_BUILD)/top_ir
+TOP_IR_SUPPLY = 0.7
+TOP_IR_LIMIT_PCT = 2
+TOP_IR_ACTIVITY = 0.1
+TOP_IR_RESULT = ^(top ir|Error)
+TOP_IR_FAILURE = top ir V[DS]+: worst drop .*FAIL
+TOP_IR_VARIABLES = IR_DB=$(TOP_BUILD)/final.odb IR_SPEF=$(TOP_BUILD)/final.spef \
+	IR_SOURCES=$(TOP_BUILD)/reports/power_sources.toml IR_LIBS='$(KIT_TYPICAL_LIBS) $(TOP_SLICE_FINAL)/mel_slice_tt.lib' \
+	IR_SDC=constraints/top_func.sdc IR_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl IR_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	IR_RULE_LAYERS='M8 M9' IR_SLICE=mel_slice IR_SLICE_LEF=$(TOP_FINAL_LEF) IR_SLICE_INSTANCES=build/signoff/slice/power/instances.tsv \
+	IR_SRAM=fakeregfile_64x64 IR_SRAM_MW=1.5 IR_SUPPLY=$(TOP_IR_SUPPLY) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) IR_ACTIVITY=$(TOP_IR_ACTIVITY)
+
+# $(call top_ir,folder,more variables): a shell command, 0 when both rails pass
+top_ir = mkdir -p $(1) && $(TOP_IR_VARIABLES) IR_FOLDER=$(1) IR_TABLE=$(1)/top_ir.tsv $(2) \
+	$(PNR) scripts/top_ir.tcl > $(1)/top_ir.log 2>&1
+
+top-ir: $(TOP_BUILD)/final.odb
+	$(call timed,$(call top_ir,$(TOP_IR_BUILD),),$(TOP_IR_BUILD)/top_ir.log,$(TOP_IR_RESULT))
+
+# the same with the VDD bumps cut down to the first feed point (tests/cases/top_ir_one_source.tcl): only VDD
+# may fail
+top-ir-bad: $(TOP_BUILD)/final.odb
+	$(call must_fail,$(call top_ir,$(TOP_IR_BUILD)/bad,IR_EDIT=tests/cases/top_ir_one_source.tcl),\
+		$(TOP_IR_BUILD)/bad/top_ir.log,$(TOP_IR_FAILURE),top ir VDD: worst drop)
