@@ -701,8 +701,19 @@ grow to about 180 um and need a budget of about 610 ps. The slice keeps at
 least 941 − 560 − 30 = 351 ps for its side of a fabric path and 461 ps for a
 spine path. Minimum budgets are 0 ps. The data-link budget of 330 ps and the
 ring budget of 1.8 ns apply at the top's own registers beside those pins and
-do not reach the slice. The project's skew script checks every placement
-against these budgets on the flat timing.
+do not reach the slice. The flat timing check holds every placement to these
+budgets.
+
+The top's layout stages time each slice pin twice: against the slice's
+timing view, and as a port of the top whose external delay is the slice's
+share of the cycle (941 − 30 − budget). Without the second, the top's repair
+sees 150 to 200 ps used inside the slice and leaves the spine with slow
+repeaters. Behind the clock tree a check that counts from a reference
+register launches on its late arrival and captures on its early one, while
+the budgets count from the late arrival for setup and the early one for hold.
+Under the 5% derate the two stand about 60 ps apart at SS and 39 ps at FF on
+the routed top, so the top's flow gives back 60 ps of the setup share and
+35 ps of the hold share.
 
 Clocking
 --------
@@ -773,13 +784,15 @@ stacks to the slices' M5 straps and to the spine's rails. The notch has none.
 Each slice takes about 27 mW (12 mW of SRAMs). The workload run gives the
 activity that replaces these estimates at sign-off.
 
-Bumps. The top is fed from a regular array of bumps on M9 over the L (a
-proposal that the layout confirms). Each rail has bumps on a 50 um pitch,
-VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, so that
-the nearest bump of the other rail is 35 um away. Pads are 16 by 16 um, and
-each bump is given to the sign-off as the points where M9 straps cross under
-its pad. Bumps whose pad would overlap the notch are left out, which leaves
-26 VDD and 28 VSS bumps on the first-estimate outline, about 6.5 mA each.
+Bumps. The top is fed from a regular array of bumps on M9 over the L. The
+bumps stand on a 40 um square grid centred on the die, VDD and VSS alternating
+like a checkerboard, so that a rail's bumps are 57 um apart on the diagonals
+and the nearest bump of the other rail is 40 um away. Pads are 16 by 16 um,
+and each bump is given to the sign-off as the points where its rail's M9
+straps cross under its pad, two a bump. Bumps whose pad would overlap the
+notch are left out, which leaves 41 VDD and 40 VSS bumps on the outline of
+337.8 by 521.1 um, about 4 mA each. The grid stage writes the bump list, and
+the top's sign-off configuration carries the feed points that it gives.
 
 Scan
 ----
@@ -789,15 +802,16 @@ floorplan, and the chains are stitched by location after the first global
 placement. Each chain is in one clock domain, so no chain needs a lockup
 latch.
 
-.. table:: Chains
+.. table:: Chains (the stitch reports of run so2 and the top of run to3)
 
-   ============== ======== ====================== ========================
-   level          chains   ports                  flops a chain (estimate)
-   ============== ======== ====================== ========================
-   slice *k*      8        ``scan_in[8k+7:8k]``   about 1,700
-   top, core      3        ``scan_in[34:32]``     about 2,500
-   top, ring      1        ``scan_in[35]``        about 300
-   ============== ======== ====================== ========================
+   ============== ======== ====================== ==========================
+   level          chains   ports                  flops a chain
+   ============== ======== ====================== ==========================
+   slice *k*      8        ``scan_in[8k+7:8k]``   2,099 or 2,100 (16,797 in
+                                                  all)
+   top, core      3        ``scan_in[34:32]``     2,423 or 2,424
+   top, ring      1        ``scan_in[35]``        188
+   ============== ======== ====================== ==========================
 
 ASAP7's scan flop has only an inverting output, and the stitch connects each
 output straight to the next scan input, so a chain of L flops inverts L
@@ -805,8 +819,8 @@ times. A bit that enters ``scan_in`` leaves ``scan_out`` L edges later,
 inverted when L is odd. The stitch writes each chain's length and order to
 its report, and the scan shift simulation takes L from there. No chain ends
 on the first stage of a synchronizer. A first stage is always followed in its
-chain by another flop. Chains shift at 100 MHz in shift mode. The longest top
-chain then loads in about 25 us.
+chain by another flop. Chains shift at 100 MHz in shift mode. The longest
+chain then loads in about 24 us.
 
 Budgets
 -------
@@ -898,3 +912,24 @@ of 48,000, and the four slices and the top's own 13,200 come to about
 183,000 cells against the planned 111,000 (estimate). The slice outline
 follows the netlist at 52% starting utilization (the slice's floorplan script),
 about 132 by 160 um, and the die grows with it.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 72501d5. The runs that decided the layout (so2,
+to3 and f2) left it unchanged, and later changes to it are made as an ECO on
+the frozen design. The outline that the utilization gives is stated here so
+that it can join the limits as a goal. Both are held as goals in the
+sign-off configurations.
+
+.. table:: Outline at RTL freeze
+
+   ======= ============= ============= =================== ==========================
+   level   width         height        bounding box        basis
+   ======= ============= ============= =================== ==========================
+   slice   133.92 um     160.38 um     21,478 um2          43,050 cells and 8 SRAMs at
+                                                           52% starting utilization
+   top     337.824 um    521.1 um      176,040 um2         the slice's outline with the
+                                                           margins, channels and spine
+                                                           above; notch 27% of the box
+   ======= ============= ============= =================== ==========================

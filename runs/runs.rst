@@ -23,6 +23,15 @@ later in the named commit.
    p1     top   placement on the p1 slice      01ca7db                  +64.1     0         +24.2
    t2     top   routed, GDS (slice of so1)     c0e467a (scratch)        +14.8     0         +5.2      0         0
    f1     both  flat timing, func SS           c0e467a (scratch)        +30.3               +4.2 (FF)
+   so2    slice routed, whole sign-off PASS    4959381 (RTL of 72501d5) +23.1     0         +7.8 (FF) 0         0       10,663
+   t3     top   routed, budgets at slice pins  356915c                  +26.0     0         +6.9 (FF) 0         0       5,100
+   e2     slice equivalence, EQUIVALENT        e9a8910
+   to2    top   whole sign-off, six fails      166cf25                  +21.2     0         +7.4 (FF) 0         0       5,191
+   to3    top   whole sign-off, power and ir   6903b35                  +21.6     0         +9.0 (FF) 0         0       5,100
+                fail (command)
+   f2     both  flat timing, all four modes    6903b35                  +21.5     0         +0.6 (FF)
+                and corners, budgets, skew
+   ir1    top   own IR drop, corner fails      6903b35                  VDD 28.5 mV, VSS 17.7 mV against 14 mV
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -36,3 +45,9 @@ Runs ci2 and ci3 are ``.ci/run`` on clean clones of 82e9d36 and 01ca7db with an 
 12 minutes. Both report the slice's equivalence proof as the listed miss ``slice_equivalence`` (no answer
 within 900 s).
 Run ci4, the same on c0e467a with the top's back end, also passed in 12 minutes.
+Run ci5, the same on 6903b35, passed in 12 minutes; the slice's equivalence proof now ends EQUIVALENT (run e2),
+so the gate no longer leans on a listed miss.
+
+Runs so2 and to3 are ``signoff run signoff/NAME.toml --record``; ``signoff.csv`` beside this file is written by
+that command and holds the figures of the last recorded run of each level. Run f2 is ``make flat-timing`` and
+run ir1 ``make top-ir``, both on the databases of to3.
