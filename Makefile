@@ -61,13 +61,32 @@ ci: lint check-model bench ci-slice-gate early check-floorplan
 own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed flat-timing \
 	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad flat-timing-skew-bad top-ir top-ir-bad
 
-top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views
+# the top's run reads the slice's verdict, so the slice's run comes first
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views | slice-signoff
 	signoff run signoff/top.toml
 
-signoff: slice-signoff top-signoff own-checks
+signoff: slice-signoff top-signoff own-checks handoff
 
 # the README's picture: the routed top
 doc/layout.png: $(TOP_BUILD)/final.def scripts/picture.tcl
 	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_SLICE_LEF)" \
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# hand-off views of both levels from the last routed databases, each file named after its design and corner
+HANDOFF = build/handoff
+HANDOFF_SDC = top.sdc top_func.sdc top_shift.sdc slice.sdc slice_func.sdc slice_shift.sdc
+
+.PHONY: handoff
+handoff: top-gds slice-gds slice-views top-final-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/mel_top.gds
+	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/mel_slice.gds
+	cp $(TOP_BUILD)/views/mel_top.lef $(SLICE_BUILD)/views/mel_slice.lef $(HANDOFF)/
+	cp $(TOP_BUILD)/views/mel_top_*.lib $(SLICE_BUILD)/views/mel_slice_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/mel_top.v
+	cp $(SLICE_BUILD)/final.v $(HANDOFF)/mel_slice.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/mel_top.spef
+	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/mel_slice.spef
+	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF)/sdc/
+	@ls $(HANDOFF) $(HANDOFF)/sdc

@@ -28,7 +28,10 @@ if {[info exists scan_enable]} {
 }
 
 # drivers and loads, the clock ports' too
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written with port_drivers 0, so that the clock pin's driver stays out of their arcs
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers

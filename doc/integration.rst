@@ -131,10 +131,13 @@ Hand-off views
        the slice's port budgets
      - none
 
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-the sign-off. ``make handoff`` then collects these views from the last routed
-databases into ``build/handoff/``, each file named after its design and
-corner.
+``make signoff`` rebuilds every level from a clean checkout to GDS, runs the
+sign-off, and collects these views from the routed databases into
+``build/handoff/`` (``make handoff`` alone does the last step), each file named
+after its design and corner. The SDC files count the port budgets from the
+mean clock arrival at the registers through the helper that the sign-off
+command installs (``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``); a
+flow without it must set the same reference by its own means.
 
 Sign-off status
 ---------------
