@@ -70,5 +70,9 @@ top's own sign-off reads +9.0 ps. The flat run counts the input delay from the m
 the cause of the 8 ps between the two readings was not traced. Excerpts of the worst paths are in
 ``excerpts/flat_timing_f2.txt``.
 
-Not done: the top's hold buffers on the landing FIFO inputs (one or two for each of the 5,628 entry
-registers) were not reduced; the corner's IR drop is open.
+Hold buffers. One trial took the twelve landing entries' clock gates two buffer stages up the tree, so that
+the entry registers would be clocked before the slices' outputs change. The balance step then moved the
+slices earlier with the top's mean arrival, which the entries dominate, and the hold buffers rose from 9,901
+to about 13,900 with setup at +16.3 ps; it was taken back, and the rebuilt top equals that of run to3 to the
+byte. The hold buffers on the landing FIFO inputs (one or two for each of the 5,628 entry registers) and the
+corner's IR drop stay open.
