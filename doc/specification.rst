@@ -785,14 +785,17 @@ Each slice takes about 27 mW (12 mW of SRAMs). The workload run gives the
 activity that replaces these estimates at sign-off.
 
 Bumps. The top is fed from a regular array of bumps on M9 over the L. The
-bumps stand on a 40 um square grid centred on the die, VDD and VSS alternating
-like a checkerboard, so that a rail's bumps are 57 um apart on the diagonals
-and the nearest bump of the other rail is 40 um away. Pads are 16 by 16 um,
-and each bump is given to the sign-off as the points where its rail's M9
-straps cross under its pad, two a bump. Bumps whose pad would overlap the
-notch are left out, which leaves 41 VDD and 40 VSS bumps on the outline of
-337.8 by 521.1 um, about 4 mA each. The grid stage writes the bump list, and
-the top's sign-off configuration carries the feed points that it gives.
+bumps stand on a 40 um square grid, VDD and VSS alternating like a
+checkerboard, so that a rail's bumps are 57 um apart on the diagonals and the
+nearest bump of the other rail is 40 um away. The array is anchored at the
+notch's inner corner, with a column just west of the notch and a row just
+above it, since the arbiter, the data-link registers and the clock root stand
+at that corner. Pads are 16 by 16 um, and each bump is given to the sign-off
+as points on its rail's M9 straps under its pad, three along each strap.
+Bumps whose pad would overlap the notch are left out, which leaves 40 VDD and
+40 VSS bumps on the outline of 337.8 by 521.1 um, about 4 mA each. The grid
+stage writes the bump list, and the top's sign-off configuration carries the
+feed points that it gives.
 
 Scan
 ----

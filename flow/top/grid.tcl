@@ -69,10 +69,14 @@ lassign [notch_box] notch_x0 notch_y0 notch_x1 notch_y1
 set half [expr {$top_bump_size / 2}]
 set sources [dict create VDD {} VSS {}]
 set bumps {}
-set rows [expr {int(($die_height - $top_bump_size) / $top_bump_pitch) + 1}]
-set columns [expr {int(($die_width - $top_bump_size) / $top_bump_pitch) + 1}]
-set start_x [expr {($die_width - ($columns - 1) * $top_bump_pitch) / 2}]
-set start_y [expr {($die_height - ($rows - 1) * $top_bump_pitch) / 2}]
+# the array is anchored at the notch's inner corner, with a column just west of the notch and a row just above
+# it; centred on the die, it left the corner by the arbiter and the clock root 40 um from its nearest bumps
+set anchor_x [expr {$notch_x0 - $half - $top_bump_margin}]
+set anchor_y [expr {$notch_y1 + $half + $top_bump_margin}]
+set start_x [expr {$anchor_x - floor(($anchor_x - $half) / $top_bump_pitch) * $top_bump_pitch}]
+set start_y [expr {$anchor_y - floor(($anchor_y - $half) / $top_bump_pitch) * $top_bump_pitch}]
+set columns [expr {int(($die_width - $half - $start_x) / $top_bump_pitch) + 1}]
+set rows [expr {int(($die_height - $half - $start_y) / $top_bump_pitch) + 1}]
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$start_x + $column * $top_bump_pitch}]

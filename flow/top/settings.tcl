@@ -33,6 +33,7 @@ set top_m9_offset 2.0
 set top_m8_offset 2.0
 set top_bump_pitch 40.0
 set top_bump_size 16.0
+set top_bump_margin 2.0
 
 # placement
 set top_density 0.55
