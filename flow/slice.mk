@@ -139,20 +139,20 @@ SLICE_VIEW_CORNERS = ss tt ff
 SLICE_VIEW_LIBS_ss = $(KIT_SLOW_LIBS)
 SLICE_VIEW_LIBS_tt = $(KIT_TYPICAL_LIBS)
 SLICE_VIEW_LIBS_ff = $(KIT_FAST_LIBS)
-SLICE_VIEW_VARIABLES = STAGE_IN=$(SLICE_BUILD)/final.odb STAGE_SDC=$(SLICE_VIEWS)/views.sdc
+SLICE_VIEW_VARIABLES = STAGE_IN=$(SLICE_BUILD)/final.odb STAGE_SDC=$(SLICE_VIEWS)/views.sdc VIEW_CELL=mel_slice
 
 $(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/final.odb FORCE
-	$(call content_key,$< flow/slice/views.tcl $(FLOW_COMMON)/kit.tcl $(SLICE_SDC) constraints/slice_func.sdc,\
+	$(call content_key,$< $(FLOW_COMMON)/views.tcl $(FLOW_COMMON)/kit.tcl $(SLICE_SDC) constraints/slice_func.sdc,\
 		$(KIT_SLOW_LIBS) $(KIT_TYPICAL_LIBS) $(KIT_FAST_LIBS))
 
 $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) &: \
 		$(SLICE_VIEWS)/views.key
 	printf 'set port_drivers 0\nsource constraints/slice_func.sdc\n' > $(SLICE_VIEWS)/views.sdc
-	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ss \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(SLICE_VIEWS)/ss.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ss \
 		VIEW_LIBS='$(SLICE_VIEW_LIBS_ss)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_ss.lib VIEW_LEF=$(SLICE_VIEWS)/$(SLICE_TOP).lef)
-	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/tt.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=tt \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(SLICE_VIEWS)/tt.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=tt \
 		VIEW_LIBS='$(SLICE_VIEW_LIBS_tt)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_tt.lib)
-	$(call layout,flow/slice/views.tcl,$(SLICE_VIEWS)/ff.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ff \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(SLICE_VIEWS)/ff.log,$(SLICE_VIEW_VARIABLES) VIEW_CORNER=ff \
 		VIEW_LIBS='$(SLICE_VIEW_LIBS_ff)' VIEW_LIB=$(SLICE_VIEWS)/$(SLICE_TOP)_ff.lib)
 
 # targets

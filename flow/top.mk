@@ -203,22 +203,22 @@ top-clean:
 # with the slice's view of that corner, from the functional constraints without port drivers
 TOP_FINAL_VIEWS = $(TOP_BUILD)/views
 TOP_FINAL_VIEW_VARIABLES = STAGE_IN=$(TOP_BUILD)/final.odb STAGE_SDC=$(TOP_FINAL_VIEWS)/views.sdc \
-	VIEW_SPEF=$(TOP_BUILD)/final.spef
+	VIEW_SPEF=$(TOP_BUILD)/final.spef VIEW_CELL=mel_top
 
 $(TOP_FINAL_VIEWS)/views.key: $(TOP_BUILD)/final.odb $(TOP_FINAL_LIBS) FORCE
-	$(call content_key,$< $(TOP_BUILD)/final.spef flow/top/views.tcl $(FLOW_COMMON)/kit.tcl $(TOP_SDC) \
+	$(call content_key,$< $(TOP_BUILD)/final.spef $(FLOW_COMMON)/views.tcl $(FLOW_COMMON)/kit.tcl $(TOP_SDC) \
 		constraints/top_func.sdc $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_SLICE_FINAL)/mel_slice_$(corner).lib),\
 		$(KIT_SLOW_LIBS) $(KIT_TYPICAL_LIBS) $(KIT_FAST_LIBS))
 
 $(TOP_FINAL_VIEWS)/mel_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL_VIEWS)/mel_top_$(corner).lib) &: \
 		$(TOP_FINAL_VIEWS)/views.key
 	printf 'set port_drivers 0\nsource constraints/top_func.sdc\n' > $(TOP_FINAL_VIEWS)/views.sdc
-	$(call layout,flow/top/views.tcl,$(TOP_FINAL_VIEWS)/ss.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=ss \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(TOP_FINAL_VIEWS)/ss.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=ss \
 		VIEW_LIBS='$(TOP_VIEW_LIBS_ss) $(TOP_SLICE_FINAL)/mel_slice_ss.lib' VIEW_LIB=$(TOP_FINAL_VIEWS)/mel_top_ss.lib \
 		VIEW_LEF=$(TOP_FINAL_VIEWS)/mel_top.lef)
-	$(call layout,flow/top/views.tcl,$(TOP_FINAL_VIEWS)/tt.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=tt \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(TOP_FINAL_VIEWS)/tt.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=tt \
 		VIEW_LIBS='$(TOP_VIEW_LIBS_tt) $(TOP_SLICE_FINAL)/mel_slice_tt.lib' VIEW_LIB=$(TOP_FINAL_VIEWS)/mel_top_tt.lib)
-	$(call layout,flow/top/views.tcl,$(TOP_FINAL_VIEWS)/ff.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=ff \
+	$(call layout,$(FLOW_COMMON)/views.tcl,$(TOP_FINAL_VIEWS)/ff.log,$(TOP_FINAL_VIEW_VARIABLES) VIEW_CORNER=ff \
 		VIEW_LIBS='$(TOP_VIEW_LIBS_ff) $(TOP_SLICE_FINAL)/mel_slice_ff.lib' VIEW_LIB=$(TOP_FINAL_VIEWS)/mel_top_ff.lib)
 
 top-final-views: $(TOP_FINAL_VIEWS)/mel_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL_VIEWS)/mel_top_$(corner).lib)
