@@ -34,9 +34,13 @@ cells were fed along the rails from the spine. Those two rows now end at the not
 read the slices' pins at 12.3 mV with each slice at its sign-off power, which counts each SRAM at its view's
 5.9 mW plus the 1.5 mW estimate; at the specification's 1.5 mW a slice draws 23.7 mW and its pins see
 5.0 mV. The inner corner, where the arbiter, the data-link output register and the clock root stand, still
-drops 28.5 mV on VDD and 17.7 mV on VSS against 14 mV. Two trials were taken back: M5 straps at 4 um in place of
-8 um brought the corner to 20.6 mV but cost 24 ps of setup and left 2 routing violations, and M9 straps at
-4 um brought it to 23.5 mV with 166 routing violations.
+drops 28.5 mV on VDD and 17.7 mV on VSS against 14 mV. Anchoring the bump array at the notch's inner corner
+(a row just above the notch, a column just west of it) brought the slices' pins to 3.3 mV and the corner to
+26.5 and 16.7 mV, and was kept. Three trials were taken back: M5 straps at 4 um in place of 8 um brought the
+corner to 20.6 mV but cost 24 ps of setup and left 2 routing violations, M9 straps at 4 um brought it to
+23.5 mV with 166 routing violations, and eight cuts in place of four in the stacks from M5 to M8 brought it
+to 23.7 mV at a cost of 11 ps of setup. Within the corner the drop is 20 mV right at an M5 strap and 26.5 mV
+halfway between two, so most of it lies above the rails.
 
 .. table:: Routed top
 
