@@ -653,7 +653,10 @@ Pins
 The slice has its 294 fabric pins on its west edge and its 1019 spine pins on
 its east edge, on M4, with ``clk`` and ``rst_n`` at the middle of the east
 edge. The fabric pins stand within the northern 70 um of the west edge (a
-pitch of about 0.24 um), which the fabric budget below requires. Inside the
+pitch of about 0.24 um), which the fabric budget below requires, receive
+outputs nearest the north, and the scan pins at the height of the chain that
+they serve. Every pin's place is listed in ``doc/slice_pins.tsv``, which the
+floorplan stage writes. Inside the
 slice the four transmit way SRAMs stand in one column and the four receive way
 SRAMs in another, pins facing their logic, with room for hold buffers at the
 SRAM pins.
