@@ -795,6 +795,8 @@ module mel_tb;
   int tx_shown_cycle = 0;
   bit tx_showing = 1'b0;
 
+  int taken_slots [4] = '{0, 0, 0, 0};
+
   function automatic void tx_check(logic [511:0] data);
     int k = int'(data[22:21]);
     logic [2:0] kind;
@@ -837,6 +839,7 @@ module mel_tb;
         continue;
       end
       expected = txq[k].pop_front();
+      taken_slots[k]++;
       if (trace) begin
         $display("trace %0d: take slice %0d slot %0d kind %0d word %h", cycle, k, j, kind, word);
       end
@@ -2186,6 +2189,65 @@ module mel_tb;
     check_all_registers();
   endtask
 
+  // the readies of an idle slice behind a stalled link: the slot FIFO and the open half-flit then hold a fixed number
+  // of slots, and a request is let in while those slots and the ones in flight (a request counted as two) are at most
+  // 19, a response while they are at most 21 (the specification, section Slot FIFO and ready rule)
+  int stalled_checked = 0;
+
+  task automatic stalled_readies_case(int k, int stop);
+    int waited = 0;
+    int outstanding;
+    int first_taken;
+    int first_hf;
+    int level;
+    bit request_high [16];
+    bit response_high [16];
+    req_mode[k] = SOURCE_FULL;
+    rsp_mode[k] = SOURCE_FULL;
+    wait_cycles(20);
+    force_ready_low = 1'b1;
+    wait_cycles(stop);
+    req_mode[k] = SOURCE_OFF;
+    rsp_mode[k] = SOURCE_OFF;
+    while (!offers_idle() && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(6);
+    for (int t = 0; t < 16; t++) begin
+      @(negedge clk);
+      request_high[t] = req_ready[k] === 1'b1;
+      response_high[t] = rsp_ready[k] === 1'b1;
+    end
+
+    // the output register and the three landing entries hold the first four half-flits to leave
+    outstanding = txq[k].size();
+    first_taken = taken_slots[k];
+    first_hf = count_tx_hf;
+    force_ready_low = 1'b0;
+    waited = 0;
+    while (count_tx_hf < first_hf + 4 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    level = outstanding - (taken_slots[k] - first_taken);
+    if (count_tx_hf != first_hf + 4) begin
+      fail($sformatf("slice %0d: the half-flits held by the stall did not leave", k));
+    end else if (offers_idle()) begin
+      stalled_checked++;
+      $display("stalled slice %0d: %0d slots held", k, level);
+      for (int t = 1; t < 16; t++) begin
+        int flight = 2 * int'(request_high[t - 1]) + int'(response_high[t - 1]);
+        if (request_high[t] != (level + flight <= 19) || response_high[t] != (level + flight <= 21)) begin
+          fail($sformatf("fab%0d readies %b%b after %b%b with %0d slots held behind a stall", k, request_high[t],
+                         response_high[t], request_high[t - 1], response_high[t - 1], level));
+          break;
+        end
+      end
+    end
+    drain();
+  endtask
+
   // a slice held while others use the link, then released
 
   task automatic test_burst();
@@ -2224,6 +2286,35 @@ module mel_tb;
         force_ready_low = 1'b0;
         wait_cycles(100);
         drain();
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      for (int stop = 5; stop < 9; stop++) begin
+        stalled_readies_case(k, stop);
+      end
+    end
+    if (stalled_checked < 12) begin
+      fail($sformatf("readies checked behind only %0d stalls", stalled_checked));
+    end
+
+    // full-address pairs and responses at the full rate into a stall, with one cycle without a request a few
+    // cycles into it, so that the slot FIFO fills to every level that its ready rule allows
+    for (int k = 0; k < 4; k++) begin
+      for (int gap = 2; gap < 6; gap++) begin
+        for (int phase = 0; phase < 7; phase++) begin
+          req_mode[k] = SOURCE_FULL;
+          rsp_mode[k] = SOURCE_FULL;
+          wait_cycles(20 + phase);
+          force_ready_low = 1'b1;
+          wait_cycles(gap);
+          req_mode[k] = SOURCE_OFF;
+          wait_cycles(1);
+          req_mode[k] = SOURCE_FULL;
+          wait_cycles(30);
+          force_ready_low = 1'b0;
+          drain();
+        end
       end
     end
     check_all_registers();
