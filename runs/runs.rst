@@ -32,6 +32,8 @@ later in the named commit.
    f2     both  flat timing, all four modes    6903b35                  +21.5     0         +0.6 (FF)
                 and corners, budgets, skew
    ir1    top   own IR drop, corner fails      6903b35                  VDD 28.5 mV, VSS 17.7 mV against 14 mV
+   ir2    top   own IR drop, bumps anchored    08e619c                  VDD 26.5 mV, VSS 16.7 mV against 14 mV
+   m1     both  surviving mutants, two caught  f3f3cfd                  control mutants at the top 85% to 95%
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
