@@ -34,6 +34,10 @@ later in the named commit.
    ir1    top   own IR drop, corner fails      6903b35                  VDD 28.5 mV, VSS 17.7 mV against 14 mV
    ir2    top   own IR drop, bumps anchored    08e619c                  VDD 26.5 mV, VSS 16.7 mV against 14 mV
    m1     both  surviving mutants, two caught  f3f3cfd                  control mutants at the top 85% to 95%
+   so3    slice whole sign-off PASS, goals     f3f3cfd (RTL of 72501d5) +23.1     0         +7.8 (FF) 0         0       10,663
+   to4    top   whole sign-off, levels fail    f3f3cfd                  +21.6     0         +9.0 (FF) 0         0       5,100
+   to5    top   whole sign-off OPEN (power and 0f25592                  +21.6     0         +9.0 (FF) 0         0       5,100
+                ir on tool rows)
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -53,3 +57,4 @@ so the gate no longer leans on a listed miss.
 Runs so2 and to3 are ``signoff run signoff/NAME.toml --record``; ``signoff.csv`` beside this file is written by
 that command and holds the figures of the last recorded run of each level. Run f2 is ``make flat-timing`` and
 run ir1 ``make top-ir``, both on the databases of to3.
+Run ci6, the same on 0f25592 with the bench of run m1, passed in 12 minutes.

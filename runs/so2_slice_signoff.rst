@@ -63,4 +63,6 @@ rebuilt, levels, goals, faults and record had nothing to judge. The excerpt is i
 
 The SRAMs' power is their timing view's figure plus the 1.5 mW estimate, so power and IR drop are estimates.
 The DRC deck ran on 48 of the die's 238 windows, as the command draws them. The goals for the outline at RTL
-freeze were added to the configuration after this run.
+freeze were added to the configuration after this run. Run so3 repeated the whole run with those goals and the
+bench's new stimulus of run m1 (commit f3f3cfd): SIGNOFF PASS, 28 checks passed, the outline's three goals
+among them, with the same layout figures (``excerpts/slice_signoff_so3.txt``).

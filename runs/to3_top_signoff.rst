@@ -1,5 +1,5 @@
-Whole top sign-off (runs to2 and to3)
-=====================================
+Whole top sign-off (runs to2 to to5)
+====================================
 
 ``signoff run signoff/top.toml`` on the routed top of run t3 with the slice of run so2 at its four
 placements: the assembled GDS, both modes, every corner. Six and eight threads, on the project's build
@@ -42,4 +42,11 @@ The second run (to3) passed 27 checks and failed only power and ir, for the reas
 The DRC deck ran on 361 of the die's 1,802 windows, as the command draws them. LVS traced the GDS's metal to
 the cells' and the slices' pins; ASAP7 has no LVS deck, and the slices' insides are judged by their own run.
 The top's IR drop is not judged by the command, and the project's check fails at the inner corner (28.5 mV
-on VDD against 14 mV), which stays open.
+on VDD against 14 mV, 26.5 mV once the bumps were anchored at the notch, run ir2), which stays open.
+
+Run to4 repeated the whole run with the outline's goals and the bench's new stimulus (run m1), started beside
+the slice's run so3. It failed levels ("no run of its own has judged this GDS"): it began five seconds after
+the slice's run, which empties its folder when it starts, and found no slice verdict there; its other checks gave the
+figures of to3, with power and ir now open on their tool rows. ``make signoff`` runs the two in sequence.
+Run to5 is the same run after so3 had ended (commit 0f25592): SIGNOFF OPEN, 27 checks passed and power and ir
+open on their tool rows (``excerpts/top_signoff_to5.txt``).
