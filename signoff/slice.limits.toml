@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 21478.1

@@ -66,7 +66,8 @@ what = "unread_input"
 names = ["sp_cfg_wdata[31]", "sp_cfg_wdata[30]", "sp_cfg_wdata[29]", "sp_cfg_wdata[28]", "sp_cfg_wdata[27]", "sp_cfg_wdata[26]", "sp_cfg_wdata[25]", "sp_cfg_wdata[24]", "sp_cfg_wdata[23]", "sp_cfg_wdata[22]", "sp_cfg_wdata[21]", "sp_cfg_wdata[20]", "sp_cfg_wdata[19]", "sp_cfg_wdata[18]", "sp_cfg_wdata[17]", "sp_cfg_wdata[16]", "sp_cfg_wdata[15]", "sp_cfg_wdata[14]", "sp_cfg_wdata[13]", "sp_cfg_wdata[12]", "sp_cfg_wdata[11]", "sp_cfg_wdata[10]", "sp_cfg_wdata[9]", "sp_cfg_wdata[8]", "sp_cfg_wdata[7]", "sp_cfg_wdata[6]", "sp_cfg_wdata[5]", "sp_cfg_wdata[4]", "sp_cfg_wdata[3]"]
 reason = "the slice's writable bits are CTRL bit 0 and the STATUS bits 2:0; the register bus is 32 bits wide for every target"
 
-# the outline stated at RTL freeze (specification, section RTL freeze and outline)
+# the outline's width and height stated at RTL freeze (specification, section RTL freeze and outline)
+# the limits carry its area
 [[goal]]
 figure = "die_width_um"
 max = 133.92
@@ -74,7 +75,3 @@ max = 133.92
 [[goal]]
 figure = "die_height_um"
 max = 160.38
-
-[[goal]]
-figure = "die_area_um2"
-max = 21478.1

@@ -51,9 +51,6 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.5
-
 [[goal]]
 figure = "bench_tx_hf_per_kcycle"
 min = 1000
@@ -69,3 +66,7 @@ min = 1000
 [[goal]]
 figure = "bench_tx_latency_max_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 176040.1
