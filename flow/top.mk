@@ -98,7 +98,7 @@ TOP_INPUT_8_cts = 7_place.odb
 TOP_INPUT_9_route = 8_cts.odb
 TOP_INPUT_10_finish = 9_route.odb
 TOP_PRODUCTS_10_finish = final.odb final.def final.v final.spef
-TOP_BACKEND_FILES = flow/top/corners.tcl flow/top/balance.tcl $(TOOLS_DIR)/top_backend.tcl $(TOP_FINAL_LIBS)
+TOP_BACKEND_FILES = flow/top/corners.tcl flow/top/balance.tcl flow/top/hold.tcl $(TOOLS_DIR)/top_backend.tcl $(TOP_FINAL_LIBS)
 TOP_BACKEND_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LIB=$(word 1,$(TOP_FINAL_LIBS)) \
 	TOP_SLICE_FAST_LIB=$(word 2,$(TOP_FINAL_LIBS)) TOP_LAYOUT_SETTINGS=$(TOOLS_DIR)/top_backend.tcl
 

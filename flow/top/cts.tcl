@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/pins.tcl
 source $::env(FLOW_COMMON)/top_design.tcl
 source flow/top/corners.tcl
 source flow/top/balance.tcl
+source flow/top/hold.tcl
 
 open_top_corner_stage
 estimate_parasitics -placement
@@ -41,6 +42,8 @@ report_top_timing cts_before_repair
 repair_design
 repair_timing -setup -setup_margin 15
 size_slices
+estimate_parasitics -placement
+pad_slice_outputs 6
 repair_timing -hold -hold_margin 6
 
 # legal placement
