@@ -168,22 +168,22 @@ flat-timing-skew-bad: $(FLAT_INPUTS)
 	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/skew_bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_skew_bad.tcl),\
 		$(FLAT_BUILD)/skew_bad/flat_timing.log,$(FLAT_SKEW_FAILURE),skew of u_slice0:|u_slice0 farthest)
 
-# static ir drop of the top's own grid at TT, from the bumps to the slices' supply pins and the top's cells
-# the slice's share is judged inside the slice, so each placement draws the slice's power at its pins: its cells
-# from the slice's sign-off run, its SRAMs at the specification's estimate
+# static ir drop of the top's own grid, from the bumps to the slices' supply pins and the top's cells, at the power
+# that the sign-off counts: each slice at its own run's power, the top's cells at their power on the workload.
+# The router's analysis draws each slice's current over the whole length of its supply straps, where the sign-off
+# sinks it at the middle of each strap
 .PHONY: top-ir top-ir-bad
 
 TOP_IR_BUILD = $(CHECKS_BUILD)/top_ir
 TOP_IR_SUPPLY = 0.7
 TOP_IR_LIMIT_PCT = 2
-TOP_IR_ACTIVITY = 0.1
+TOP_IR_POWER = build/signoff/top/power/instances.tsv
 TOP_IR_RESULT = ^(top ir|Error)
 TOP_IR_FAILURE = top ir V[DS]+: worst drop .*FAIL
-TOP_IR_VARIABLES = IR_DB=$(TOP_BUILD)/final.odb IR_SPEF=$(TOP_BUILD)/final.spef \
-	IR_SOURCES=$(TOP_BUILD)/reports/power_sources.toml IR_LIBS='$(KIT_TYPICAL_LIBS) $(TOP_SLICE_FINAL)/mel_slice_tt.lib' \
-	IR_SDC=constraints/top_func.sdc IR_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl IR_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	IR_RULE_LAYERS='M8 M9' IR_SLICE=mel_slice IR_SLICE_LEF=$(TOP_FINAL_LEF) IR_SLICE_INSTANCES=build/signoff/slice/power/instances.tsv \
-	IR_SRAM=fakeregfile_64x64 IR_SRAM_MW=1.5 IR_SUPPLY=$(TOP_IR_SUPPLY) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) IR_ACTIVITY=$(TOP_IR_ACTIVITY)
+TOP_IR_VARIABLES = IR_DB=$(TOP_BUILD)/final.odb IR_LIBS='$(KIT_TYPICAL_LIBS) $(TOP_SLICE_FINAL)/mel_slice_tt.lib' IR_SOURCES=$(TOP_BUILD)/reports/power_sources.toml \
+	IR_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl IR_RULES=$(PLATFORM_DIR)/rcx_patterns.rules IR_RULE_LAYERS='M8 M9' \
+	IR_SLICE=mel_slice IR_SLICE_LEF=$(TOP_FINAL_LEF) IR_SLICE_REPORT=build/signoff/slice/report.json \
+	IR_TOP_INSTANCES=$(TOP_IR_POWER) IR_SUPPLY=$(TOP_IR_SUPPLY) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT)
 
 # $(call top_ir,folder,more variables): a shell command, 0 when both rails pass
 top_ir = mkdir -p $(1) && $(TOP_IR_VARIABLES) IR_FOLDER=$(1) IR_TABLE=$(1)/top_ir.tsv $(2) \
@@ -197,3 +197,64 @@ top-ir: $(TOP_BUILD)/final.odb
 top-ir-bad: $(TOP_BUILD)/final.odb
 	$(call must_fail,$(call top_ir,$(TOP_IR_BUILD)/bad,IR_EDIT=tests/cases/top_ir_one_source.tcl),\
 		$(TOP_IR_BUILD)/bad/top_ir.log,$(TOP_IR_FAILURE),top ir VDD: worst drop)
+
+# the sign-off configuration's feed points against the grid stage's report, so that no run judges a stale bump
+# array; the spoiled twin drops one VDD point from a copy of the configuration
+.PHONY: check-power-sources check-power-sources-bad
+
+POWER_SOURCES_BUILD = $(CHECKS_BUILD)/power_sources
+POWER_SOURCES_RESULT = ^power sources
+POWER_SOURCES_FAILURE = is in the grid report but not in
+power_sources = mkdir -p $(POWER_SOURCES_BUILD) && python3 scripts/power_sources.py --config $(1) \
+	--report $(TOP_BUILD)/reports/power_sources.toml > $(2) 2>&1
+
+check-power-sources: $(TOP_BUILD)/4_grid.odb
+	$(call timed,$(call power_sources,signoff/top.toml,$(POWER_SOURCES_BUILD)/check.log),\
+		$(POWER_SOURCES_BUILD)/check.log,$(POWER_SOURCES_RESULT))
+
+check-power-sources-bad: $(TOP_BUILD)/4_grid.odb
+	@mkdir -p $(POWER_SOURCES_BUILD)
+	sed -E '0,/\["M9", [0-9.]+, [0-9.]+\], /s///' signoff/top.toml > $(POWER_SOURCES_BUILD)/top_bad.toml
+	$(call must_fail,$(call power_sources,$(POWER_SOURCES_BUILD)/top_bad.toml,$(POWER_SOURCES_BUILD)/bad.log),\
+		$(POWER_SOURCES_BUILD)/bad.log,$(POWER_SOURCES_FAILURE)|FAIL,$(POWER_SOURCES_FAILURE)|FAIL)
+
+# hand-off constraints, each file read alone at every corner in a plain timer with the hand-off netlist and
+# Liberty, none of the flow's or the sign-off's procedures and no Tcl of its own
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+
+HANDOFF_CHECK_BUILD = $(CHECKS_BUILD)/handoff_sdc
+HANDOFF_CHECK = sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
+HANDOFF_CHECK_FILES = mel_slice_func mel_slice_shift mel_top_func mel_top_shift
+HANDOFF_CHECK_CORNERS = ss tt ff
+HANDOFF_CHECK_LIBS_ss = $(KIT_SLOW_LIBS)
+HANDOFF_CHECK_LIBS_tt = $(KIT_TYPICAL_LIBS)
+HANDOFF_CHECK_LIBS_ff = $(KIT_FAST_LIBS)
+HANDOFF_CHECK_RESULT = ^handoff sdc [^:]+: (PASS|FAIL|note)
+HANDOFF_CHECK_FAULT = ^handoff sdc [^:]+: (line|read_sdc|check_setup)
+handoff_check_design = $(firstword $(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+
+# $(call handoff_check_session,file,corner,sdc,folder): a shell command, 0 when the file reads cleanly there
+handoff_check_session = CHECK_NAME='$(1) $(2)' CHECK_SDC=$(3) CHECK_DESIGN=$(call handoff_check_design,$(1)) \
+	CHECK_NETLIST=$(HANDOFF)/$(call handoff_check_design,$(1)).v CHECK_LIBS='$(HANDOFF_CHECK_LIBS_$(2)) \
+	$(if $(filter mel_top_%,$(1)),$(HANDOFF)/mel_slice_$(2).lib)' $(HANDOFF_CHECK) > $(4)/$(1)_$(2).log 2>&1
+
+# $(call handoff_check,folder,files,sdc folder): every file at every corner, then their logs in one
+handoff_check = mkdir -p $(1) && status=0 && \
+	{ $(foreach file,$(2),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+		$(call handoff_check_session,$(file),$(corner),$(3)/$(file).sdc,$(1)) || status=1;)) } ; \
+	cat $(foreach file,$(2),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(1)/$(file)_$(corner).log)) > $(1)/handoff_sdc.log; \
+	test $$status -eq 0
+
+handoff-sdc-check:
+	$(call timed,$(call handoff_check,$(HANDOFF_CHECK_BUILD),$(HANDOFF_CHECK_FILES),$(HANDOFF)/sdc),\
+		$(HANDOFF_CHECK_BUILD)/handoff_sdc.log,$(HANDOFF_CHECK_RESULT)|$(HANDOFF_CHECK_FAULT))
+
+# the same on a copy of the slice's functional constraints with one more line, a budget that still calls the
+# sign-off's helper for its clock arrival: only that line may fail
+HANDOFF_CHECK_SPOIL = set_input_delay -max 450 {*}[at_mean_arrival clk] [get_ports {sp_tx_credit}]
+
+handoff-sdc-check-bad:
+	@mkdir -p $(HANDOFF_CHECK_BUILD)/bad
+	{ cat $(HANDOFF)/sdc/mel_slice_func.sdc && echo '$(HANDOFF_CHECK_SPOIL)'; } > $(HANDOFF_CHECK_BUILD)/bad/mel_slice_func.sdc
+	$(call must_fail,$(call handoff_check,$(HANDOFF_CHECK_BUILD)/bad,mel_slice_func,$(HANDOFF_CHECK_BUILD)/bad),\
+		$(HANDOFF_CHECK_BUILD)/bad/handoff_sdc.log,$(HANDOFF_CHECK_FAULT),at_mean_arrival)

@@ -15,14 +15,11 @@ proc to_um {dbu} {
     expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# design at the typical corner
+# the routed top, linked to its libraries; every cell's power comes from the sign-off's tables below
 foreach lib $::env(IR_LIBS) {
     read_liberty $lib
 }
 read_db $::env(IR_DB)
-read_sdc $::env(IR_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(IR_SPEF)
 set block [ord::get_db_block]
 
 # layer resistance
@@ -72,42 +69,45 @@ foreach net [dict keys $rails] {
     }
 }
 
-# power of the slices from the slice's sign-off run: its cells as that run's instance table gives them, and each
-# SRAM at the 1.5 mW of the specification's estimate in place of the view's own figure, which the sign-off adds
-# to the estimate rather than replacing
-set cells_w 0.0
-set memories 0
-set rows 0
-foreach line [lrange [split [read_text $::env(IR_SLICE_INSTANCES)] "\n"] 1 end] {
-    if {$line eq ""} continue
-    lassign [split $line "\t"] name cell internal switching leakage total
-    if {![string is double -strict $total]} {
-        error "unreadable line in $::env(IR_SLICE_INSTANCES): $line"
+# power of the slices and of the top's own cells, as the sign-off counts them: each slice at the power of its own
+# run, and each of the top's cells at its power in the top's run on the workload
+proc power_mw {report} {
+    set text [read_text $report]
+    if {![regexp {"power_mw":\s*([-0-9.eE+]+)} $text -> value] || ![string is double -strict $value] || $value <= 0} {
+        error "no power_mw in $report"
     }
-    incr rows
-    if {$cell eq $::env(IR_SRAM)} {
-        incr memories
-        continue
-    }
-    set cells_w [expr {$cells_w + $total}]
+    return $value
 }
-if {$rows == 0 || $memories == 0} {
-    error "no instances, or no $::env(IR_SRAM), in $::env(IR_SLICE_INSTANCES)"
-}
-set slice_mw [expr {1000.0 * $cells_w + $memories * $::env(IR_SRAM_MW)}]
-puts [format "top ir: a slice draws %.1f mW, %.1f mW in its cells and %d SRAMs at %s mW" $slice_mw \
-    [expr {1000.0 * $cells_w}] $memories $::env(IR_SRAM_MW)]
+set slice_mw [power_mw $::env(IR_SLICE_REPORT)]
 foreach inst $slices {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_mw / 1000.0}]
 }
 
-# power of the top's own cells
-# an estimate: every input toggles at the stated activity a clock period, and the logic carries it on
-set_power_activity -input -activity $::env(IR_ACTIVITY) -duty 0.5
-set cells_mw [expr {1000.0 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
-report_power > $folder/power.rpt
-puts [format "top ir: %d slices at %.1f mW each, the top's cells %.1f mW at input activity %s" [llength $slices] \
-    $slice_mw $cells_mw $::env(IR_ACTIVITY)]
+set cells_w 0.0
+set rows 0
+set powered 0
+foreach line [lrange [split [read_text $::env(IR_TOP_INSTANCES)] "\n"] 1 end] {
+    if {$line eq ""} continue
+    lassign [split $line "\t"] name cell internal switching leakage total
+    if {![string is double -strict $total]} {
+        error "unreadable line in $::env(IR_TOP_INSTANCES): $line"
+    }
+    incr rows
+    if {$total <= 0 || $cell eq $::env(IR_SLICE)} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$name of $::env(IR_TOP_INSTANCES) is not in the layout"
+    }
+    set_pdnsim_inst_power -inst $name -power $total
+    set cells_w [expr {$cells_w + $total}]
+    incr powered
+}
+if {$rows == 0 || $powered == 0} {
+    error "no powered instance in $::env(IR_TOP_INSTANCES)"
+}
+set cells_mw [expr {1000.0 * $cells_w}]
+puts [format "top ir: %d slices at %.2f mW each, the top's %d powered cells %.2f mW" [llength $slices] $slice_mw \
+    $powered $cells_mw]
 
 # bump feed points
 # each point must lie on a strap of its own rail on the named layer, whose width sets the size of the source
@@ -185,6 +185,10 @@ dict for {net volts} $rails {
     close $channel
     if {$worst eq "" || $slice_worst eq ""} {
         error "no voltage of $net at the top's cells or the slices"
+    }
+    # a rail without drop means that the powers never reached the analysis
+    if {[lindex $worst 0] < 0.01} {
+        error "no current on $net: the analysis took none of the powers set"
     }
     lassign $worst drop instance x y
     set instance [string map {\\ {}} $instance]
