@@ -63,8 +63,8 @@
       "+test=reset_min +seed=6",
       "+test=crossing +seed=7",
       "+test=regs +seed=8",
-      "+test=errors +seed=9",
-      "+test=vectors +seed=10",
+      "+test=errors +seed=9 +case=store_bound_runs",
+      "+test=vectors +seed=10 +case=store_bound_sender",
       "+test=random +seed=11",
       "+test=random_resets +seed=12"
     ],

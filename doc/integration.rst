@@ -54,14 +54,17 @@ The data-link block must also keep to the receive rules of the interface
 document (section Data-link receive):
 
 - the delivery order of half-flits and the fixed delay of each verdict,
-- the arrival bound for each slice, counted over good and bad flits
-  together, with a replay keeping the spacing of the original half-flits.
+- the arrival bound for each slice, in half-flits and decoder runs, counted
+  over good and bad flits and replayed copies together.
 
-The arrival bound holds when the link partner is another Melaleuca-TLP port
-whose data-link layer forwards half-flits as they are sent, because it accepts
-at most one request and one response per slice and cycle. A data-link layer
-that gathers half-flits and sends them closer together than they were produced
-breaks it, and the receive store then drops slots and sets
+The link partner's own traffic keeps the arrival bound when the partner is
+another Melaleuca-TLP port whose data-link layer forwards half-flits as they
+are sent, because its transmit side keeps the bound (specification, section
+Arrival bound). Replays are the data-link block's part. A replayed flit counts
+a second time, so the block must hold a replay, and the new half-flits behind
+it, until they fit. A data-link layer that starts a replay before it fits,
+or gathers half-flits and sends them closer together than they were produced,
+can break the bound, and the receive store then drops half-flits and sets
 ``STATUS.overflow``.
 
 Configuration ring

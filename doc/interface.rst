@@ -232,14 +232,39 @@ verdict is sent for a flit delivered before it fell. The data-link layer
 treats its fall as a link reset, so the link partner's transmit cache is reset
 with this port's receive mirror.
 
-Arrival bound. For each slice, the headers that arrive in good or bad flits
-must not exceed what a partner slice can release under the transmit rules of
-this document: in every window of *n* consecutive cycles, at most ``n + 51``
-requests, ``n + 51`` responses and ``3*n + 35`` slots for that slice, in at
-most ``3*n/4 + 8`` half-flits. A replay keeps the spacing of the original
-half-flits, so it obeys the same bound. This bound sets the depth of the
-receive store (the specification derives it). When the store is full, an
-arriving half-flit is dropped whole and ``STATUS.overflow`` is set.
+Arrival bound. For each slice, the header half-flits that arrive must keep to
+the bound below in every window of *n* consecutive cycles. Half-flits of good
+and bad flits count alike, and so does every replayed copy.
+
+.. table:: Arrival bound, per slice
+
+   ======================================== ===============
+   quantity                                 limit
+   ======================================== ===============
+   header half-flits of the slice           ``n/2 + 3``
+   decoder runs in them                     ``n + 45``
+   ======================================== ===============
+
+A run is the work that the slice's receive decoder does in one cycle. The
+slice's header half-flits are read as one sequence of slots, in arrival order
+and in slot order within each half-flit, with empty slots skipped. A
+full-address pair (first slot followed by its second slot) is one request
+item, a response slot is a response, and every other slot, a reserved kind
+included, is a request item. A run starts at the first slot that no earlier
+run holds and takes the slots after it while it holds at most one request
+item and one response and while they stand in the half-flit where it started
+or in slots 1 and 2 of the next half-flit. A pair that starts in slot 2 of
+the next half-flit ends the run. Runs are counted in this way from the first
+half-flit after ``dl_rx_enable`` rises, and a window holds the runs that start
+in it.
+
+The data-link layer must keep the bound with everything it delivers. A
+replayed flit counts a second time, so keeping the original spacing is not
+enough: a replay must be held until it fits, and new half-flits behind it
+likewise. A Melaleuca-TLP partner keeps the bound with what it sends (the
+specification proves it). The bound sets the depth of the receive store,
+which the specification derives. When the store is full, an arriving
+half-flit is dropped whole and ``STATUS.overflow`` is set.
 
 Protocol errors at the receiver. A compressed slot that names a way that is
 invalid in the mirror or not below ``WAYS``, a reserved kind, or a

@@ -411,38 +411,64 @@ Receive pipeline
 
 A verdict that finds no record sets ``STATUS.verdict`` and is ignored.
 Skipped entries are freed at their verdict, without decoding.
-The decoder takes slots in slot order within each class and can finish a
-request and a response that are split over two entries in one cycle, so it
-drains one request and one response per cycle, the sender's peak rate.
+The decoder takes one run a cycle, as section Receive store depth defines
+it. A run holds at most one request and one response, so the decoder keeps
+pace with a conforming sender but has no spare rate.
 
 Receive store depth
 ~~~~~~~~~~~~~~~~~~~
 
-The store holds entries awaiting their verdict and released entries
-awaiting the decoder.
+The store holds entries awaiting their verdict and released entries awaiting
+the decoder. An entry is written three edges after its half-flit reached the
+pins. It is freed at its flit's verdict when the flit is bad, and otherwise
+at the edge at which the decoder takes its last item.
 
-- Verdict window. An entry is written one edge after the input register,
-  and its verdict is applied four edges after the flit's second half reached
-  the input register. The entry of a second half therefore waits 5 edges and
-  that of a first half 6. At one half-flit per cycle at most 6 entries wait
-  for verdicts.
-- Burst. Beyond its steady stream, a conforming sender can hold its output
-  register and its three landing entries (four half-flits, which leave at one
-  per cycle once the link serves that slice), its open half-flit, and a full
-  slot FIFO of 16 slots (at least three more half-flits), 8 half-flits in all.
-  The decoder drains exactly the sender's sustained rate, so these 8 entries
-  stay in the store for as long as the sender keeps sending at that rate.
-- Stream. The steady stream keeps up to 2 entries at the decoder, the one
-  being decoded and the one behind it.
+The decoder takes one run a cycle, the run that the interface document
+(section Data-link receive) defines for the arrival bound. The run starts at
+the cursor in the oldest released entry and is the longest stretch of slots,
+in slot order and on into slots 1 and 2 of the next released entry, that
+holds at most one request item and one response. A full-address pair is one
+request item, and a pair that would start in slot 2 of the next entry ends
+the run. The decoder drains one request and one response a cycle only where
+the two classes alternate in slot order. An entry of seven responses takes
+seven cycles, and one of four compressed requests and three responses in turn
+takes four.
 
-6 + 8 + 2 = 16 half-flit entries by this count. The store is built with 24.
-The count assumes that entries leave in arrival order at the decoder's pace,
-but a half-flit that the push rule sent part full holds a whole entry for a
-few slots, and a bad flit's entries wait for their verdict while later good
-ones drain. Testbench runs with replays and resets (``replay`` seed 7,
-``random_resets`` seeds 6 and 9) overflowed 16 entries while keeping to the
-slot bound below, and pass with 24. The 8 further entries (3,752 flops a
-slice) are the margin that those runs showed, not a derived figure.
+The depth follows from the arrival bound in runs and half-flits (section
+Arrival bound below).
+
+.. table:: Receive store depth
+
+   ================================= ========== ==========================================
+   step                              figure     reason
+   ================================= ========== ==========================================
+   runs released in any *n* cycles   n + 46     a verdict releases a flit 7 cycles after
+                                                its second half reached the pins and 8
+                                                after its first, so they arrived within
+                                                n + 1 cycles
+   decoder backlog                   46 runs    one run is taken a cycle
+   release to last item taken        47 cycles  46 runs, and one cycle for the release
+                                                to reach the head registers
+   pins to entry freed               55 cycles  8 to the verdict and 47 after it
+   arrivals of the stored entries    52 cycles  from 55 to 4 cycles before an edge
+   half-flits in those cycles        29         52/2 + 3
+   half-flit written at that edge    1          an entry freed at an edge is written
+                                                again only at the next edge
+   depth                             30
+   ================================= ========== ==========================================
+
+A first half whose second half comes later waits longer for its verdict, but
+the cycles between the two halves carry no half-flit, so the count does not
+grow.
+
+Each entry holds a half-flit's kinds and slots, 469 flops, and the 30 entries
+take 14,070 flops a slice. The RTL had 24 entries at freeze, so the bound
+costs 6 entries, 2,814 flops a slice and 11,256 for the four slices. The
+directed testbench case ``store_bound_runs`` (run ``errors``) drives one slice
+along the worst sequence of this count: a backlog of runs built up to the
+runs limit, part-full half-flits of two runs each held behind it, a burst of
+part-full half-flits up to the half-flit limit whose last flits are bad, and
+replays held until they fit. It takes 28 entries and overflows a store of 24.
 
 When every entry is taken, an arriving half-flit is dropped,
 ``STATUS.overflow`` is set, and its flit's record still takes its verdict,
@@ -452,25 +478,55 @@ of a bad flit are freed at its verdict rather than at the head of the store.
 Arrival bound
 ~~~~~~~~~~~~~
 
-The store depth holds only while the link partner behaves as a conforming
-sender, which the interface document (section Data-link receive) states as a
-bound of 3n + 35 slots of one slice in any n cycles. A conforming sender holds
-at most 51 slots of one slice: 16 in its slot FIFO and pipeline (by its ready
-rule), 7 in its open half-flit, 21 in its landing entries and 7 in its output
-register. A header that it accepts inside a window of n cycles leaves no
-earlier than 7 cycles later, and it accepts at most three slots per cycle. So
-at most 3(n − 7) + 51 = 3n + 30 slots of one slice leave it in any n cycles,
-within the bound of 3n + 35 (five half-flits of seven slots). A conforming
-sender also accepts at most one request and one response per cycle, which is
-what the decoder drains. The slot bound alone does not say this. Three slots
-per cycle made only of full-address requests (1.5 requests a cycle) would
-obey it and still outrun the decoder by half a request a cycle.
+The store depth holds only while the link partner keeps the arrival bound of
+the interface document (section Data-link receive): in every window of *n*
+cycles at most n/2 + 3 header half-flits of one slice, holding at most
+n + 45 runs, counted over good, bad and replayed flits. A bound on slots or on
+each class alone would not do. Half-flits of three compressed requests
+alternating with half-flits of three responses keep one request and one
+response a cycle at two half-flits in three cycles, but the decoder frees
+only one entry in two cycles, so the store grows by 1/6 entry a cycle and no
+depth holds it.
 
-The bound counts slots of bad flits too. A replay resends the bad flit and
-those after it with their original spacing, taking link cycles that new
-traffic would have used, so the replayed stream obeys the same bound. A
-replay that closed the gaps between half-flits would deliver up to twice the
-sender's rate for the length of the replay buffer and overflow the store.
+A conforming sender keeps both parts of the bound with what it sends.
+
+Runs. The headers that a slice accepts at one edge are at most one request
+and one response, sent request first in consecutive slots, and a
+full-address pair never splits, so the slots of one edge fit in one run. Any
+tail of a run is a run too, so the receiver's count, which makes each run as
+long as it can, is never more than the number of acceptance edges whose slots
+the window holds. A header leaves on ``dl_tx_*`` at least 6 cycles after it
+was accepted. At the start of a window the slice holds at most 51 slots: 16 in
+its slot FIFO and pipeline (by its ready rule), 7 in its open half-flit, 21 in
+its landing entries and 7 in its output register. So at most
+51 + (n − 6) = n + 45 runs leave it in any n cycles.
+
+Half-flits. A full push takes six or seven slots, and slots enter the slot
+FIFO at three a cycle at most. A part-full push needs two credits, and a
+credit spent at edge P is counted again at P + 4 at the earliest (section
+Credit loop and landing depth), so a part-full push follows at most one push
+in the three edges before it, and it leaves in the FIFO only the slots
+written at its own edge. These rules hold the pushes to one in two cycles
+over a long window. The excess comes from what is stored when the window
+opens: the half-flits in the output register and the landing entries behind a
+stalled link, and the slots in the packer. The bound is proved by a property
+check of the RTL of one slice's fabric interface and packer
+(``mel_fab_if``, ``mel_tx_pack``) and the arbiter (``mel_tx_arb``). For every
+window that ends at the current cycle, the check takes twice the slice's
+half-flits taken at ``dl_tx_*`` less the window's length, and proves that this
+never exceeds 6 from reset on, whatever the compressor's choice of slot kind,
+the pushes of the other three slices and ``dl_tx_ready``. The constant cannot
+be lowered. After a stall that fills the output register and the three
+landing entries, seven half-flits of one slice can leave in eight cycles.
+
+Replays. The data-link layer delivers what the sender sends after a fixed
+delay, which keeps the bound, but a replayed flit counts a second time, so
+the data-link layer must hold a replay, and the new half-flits behind it,
+until they fit. Every testbench run checks the bound on what each slice sends
+at ``dl_tx_*`` and on what the testbench's data-link model delivers, replays
+included. The model holds a replay until it fits, and holds the sender only
+while replays leave no room, so that the check on what is sent stays
+independent of the model.
 
 Address compression
 -------------------
@@ -881,13 +937,13 @@ Budgets
    ``mel_tx_compress``     930     two header stages, compare results, bypass,
                                    256 valid bits, 64 pointers
    ``mel_tx_pack``         2,020   16-slot FIFO, open half-flit, ``sp_tx_*``
-   ``mel_rx_store``        11,800  input registers, 24 entries of 469 bits,
+   ``mel_rx_store``        14,600  input registers, 30 entries of 469 bits,
                                    records
    ``mel_rx_decode``       1,820   two heads, stages, 256 valid bits, bypass
    ``mel_slice_regs``      270     pin registers, six counters
    ======================= ======= =============================================
 
-The receive store alone holds 11,256 flops in its entries. At 0.36 um2 a scan flop, the
+The receive store alone holds 14,070 flops in its entries. At 0.36 um2 a scan flop, the
 slice's flops take about 4,900 um2, while the first-estimate outline holds
 6,240 um2 of cells and SRAMs at 52%, of which the eight SRAMs (8.36 by 28 um
 each) take 1,870. With the logic and the hold buffers at the SRAM pins, a
@@ -912,21 +968,27 @@ Two ways fewer remove about 2,000 cells and four SRAMs of the 32 that the plan
 gives, so ``WAYS`` stays at 4: it keeps the planned 32 SRAMs, and no value
 from 2 to 6 brings the slice near 24,000 cells, which the receive store alone
 exceeds. The count is over the plan's estimate because of the store's depth,
-not because of the ways. With the store at 24 entries and the timing fixes a
-slice synthesizes to about 42,400 cells and 16,200 flops, under the ceiling
-of 48,000, and the four slices and the top's own 13,200 come to about
-183,000 cells against the planned 111,000 (estimate). The slice outline
+not because of the ways. With the store at 30 entries and the timing fixes a
+slice synthesizes to 48,191 cells and 19,725 registers (run so4), against the
+planned 48,000 and the limit of 72,000, and the four slices and the top's own
+13,658 come to about 206,000 cells against the planned 111,000 (estimate). The slice outline
 follows the netlist at 52% starting utilization (the slice's floorplan script),
-about 132 by 160 um, and the die grows with it.
+150.77 by 160.38 um in run so4, and the die grows with it.
 
 RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit 72501d5. The runs that decided the layout (so2,
-to3 and f2) left it unchanged, and later changes to it are made as an ECO on
-the frozen design. The outline that the utilization gives is stated here so
+to3 and f2) left it unchanged. One change followed, below. The outline that the utilization gives is stated here so
 that it can join the limits as a goal. Both are held as goals in the
 sign-off configurations.
+
+The receive store changed after freeze from 24 to 30 entries (section Receive
+store depth), because the directed case ``store_bound_runs`` keeps the
+arrival bound and overflows 24 entries. The slice's outline is re-derived from
+the new netlist by the floorplan's rule of 52% starting utilization. The new
+outline is given in the run record Receive store bound, and the table below
+stays the outline at freeze.
 
 .. table:: Outline at RTL freeze
 

@@ -153,7 +153,7 @@ module mel_slice #(
 
   // half-flit entries of the receive store (specification, section Receive store depth)
   mel_rx_store #(
-    .ENTRIES (24)
+    .ENTRIES (30)
   ) u_rx_store (
     .clk                 (clk),
     .rst                 (rst),

@@ -184,8 +184,29 @@ module mel_tb;
     end
   endfunction
 
+  // the arrival bound of the interface document, kept by what each slice sends at dl_tx and by what the data-link
+  // model delivers at dl_rx, replays included
+  mel_run_meter sent_meter = new();
+  mel_run_meter arrived_meter = new();
+  bit arrival_check = 1'b1;
+
+`ifdef MEL_TB_STORE_PROBE
+  // taken entries of each slice's receive store, read through the hierarchy; a netlist in place of a slice keeps
+  // no such names, so the probe is built only where this macro is given
+  int store_taken [4] = '{0, 0, 0, 0};
+  int store_peak [4] = '{0, 0, 0, 0};
+  int store_limit = 0;
+`endif
+
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
+    $display("beyond the rate of the arrival bound: sent %0d decoder runs and %0.1f half-flits, delivered %0d and %0.1f",
+             sent_meter.peak[METER_RUNS], real'(sent_meter.peak[METER_HALVES]) / 2.0, arrived_meter.peak[METER_RUNS],
+             real'(arrived_meter.peak[METER_HALVES]) / 2.0);
+`ifdef MEL_TB_STORE_PROBE
+    $display("receive store peaks: %0d %0d %0d %0d entries", store_peak[0], store_peak[1], store_peak[2], store_peak[3]);
+    $display("FIGURE rx_store_peak_entries %0d", store_peak.max()[0]);
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -783,14 +804,6 @@ module mel_tb;
     end
   endfunction
 
-  function automatic int slot_count(logic [511:0] data);
-    int requests;
-    int responses;
-    int slots;
-    count_slots(data, requests, responses, slots);
-    return slots;
-  endfunction
-
   // latency counts to the edge that put the half-flit on dl_tx, one before the edge that first sees it
   int tx_shown_cycle = 0;
   bit tx_showing = 1'b0;
@@ -944,73 +957,19 @@ module mel_tb;
   int flit_count = 0;
   int rx_hf_window = 0;
 
-  // arrival bound of the interface document: at most 3n + 35 header slots of a slice in any n cycles
-  int arrival_level [4];
-  int arrival_floor [4];
-  int arrival_excess [4];
-  int arrival_sent [4];
-  bit arrival_check = 1'b1;
-
-  // the rest of the bound, n + 51 requests, n + 51 responses and 3n/4 + 8 half-flits, held only by crafted traffic
-  localparam int BOUND_REQUESTS = 0;
-  localparam int BOUND_RESPONSES = 1;
-  localparam int BOUND_HALVES = 2;
-  int bound_level [4][3];
-  int bound_floor [4][3];
-  int bound_sent [4][3];
-  bit bound_check = 1'b0;
-
-  initial begin
+  // the link delivers every half-flit a fixed delay after it is sent, so the bound is kept at the sending end
+  function automatic void bound_step();
+    string names [2] = '{"decoder runs", "half-flits"};
+    int over;
     for (int k = 0; k < 4; k++) begin
-      arrival_level[k] = 0;
-      arrival_floor[k] = 0;
-      arrival_excess[k] = 0;
-      arrival_sent[k] = 0;
-      for (int i = 0; i < 3; i++) begin
-        bound_level[k][i] = 0;
-        bound_floor[k][i] = 0;
-        bound_sent[k][i] = 0;
+      over = sent_meter.step(k);
+      if (over >= 0) begin
+        fail($sformatf("slice %0d sent more %s than the arrival bound allows", k, names[over]));
       end
-    end
-  end
-
-  // half-flits count four each, so that 3n/4 + 8 stays in whole numbers
-  function automatic void bound_step(int k);
-    string names [3] = '{"requests", "responses", "half-flits"};
-    int weight [3] = '{1, 1, 4};
-    int rate [3] = '{1, 1, 3};
-    int limit [3] = '{51, 51, 32};
-    for (int i = 0; i < 3; i++) begin
-      bound_level[k][i] += weight[i] * bound_sent[k][i] - rate[i];
-      bound_sent[k][i] = 0;
-      if (bound_check && bound_level[k][i] - bound_floor[k][i] > limit[i]) begin
-        fail($sformatf("data-link model sent slice %0d more %s than the arrival bound allows", k, names[i]));
-        bound_floor[k][i] = bound_level[k][i];
+      over = arrived_meter.step(k, arrival_check);
+      if (over >= 0 && arrival_check) begin
+        fail($sformatf("data-link model delivered slice %0d more %s than the arrival bound allows", k, names[over]));
       end
-      if (bound_level[k][i] < bound_floor[k][i]) begin
-        bound_floor[k][i] = bound_level[k][i];
-      end
-    end
-  endfunction
-
-  // the link sends every half-flit a fixed delay before it arrives, so the bound is kept at the sending end
-  function automatic bit arrival_allows(logic [511:0] data);
-    int k = int'(data[22:21]);
-    return arrival_level[k] + arrival_sent[k] + slot_count(data) - 3 - arrival_floor[k] <= 35;
-  endfunction
-
-  function automatic void arrival_step(int k, int slots);
-    arrival_level[k] += slots - 3;
-    if (arrival_level[k] - arrival_floor[k] > arrival_excess[k]) begin
-      arrival_excess[k] = arrival_level[k] - arrival_floor[k];
-      if (arrival_check && arrival_excess[k] > 35) begin
-        fail($sformatf("data-link model sent slice %0d %0d slots over the arrival bound", k, arrival_excess[k] - 35));
-        arrival_excess[k] = 0;
-        arrival_floor[k] = arrival_level[k];
-      end
-    end
-    if (arrival_level[k] < arrival_floor[k]) begin
-      arrival_floor[k] = arrival_level[k];
     end
   endfunction
 
@@ -1040,14 +999,8 @@ module mel_tb;
   endfunction
 
   function automatic void link_reset();
-    for (int k = 0; k < 4; k++) begin
-      arrival_level[k] = 0;
-      arrival_floor[k] = 0;
-      for (int i = 0; i < 3; i++) begin
-        bound_level[k][i] = 0;
-        bound_floor[k][i] = 0;
-      end
-    end
+    sent_meter.restart();
+    arrived_meter.restart();
     deliveries.delete();
     verdicts.delete();
     sent.delete();
@@ -1084,10 +1037,7 @@ module mel_tb;
   function automatic void transmit(half_t half, bit last, bit corrupt);
     delivery_t item;
     if (half.hdr) begin
-      arrival_sent[half.slice] += half.slots;
-      bound_sent[half.slice][BOUND_REQUESTS] += half.requests;
-      bound_sent[half.slice][BOUND_RESPONSES] += half.responses;
-      bound_sent[half.slice][BOUND_HALVES]++;
+      arrived_meter.add(half.data);
     end
     item.due = cycle + link_delay;
     item.hdr = half.hdr;
@@ -1174,44 +1124,54 @@ module mel_tb;
     return replay_pending && cycle >= replay_trigger;
   endfunction
 
-  // a replay keeps the spacing of the originals, but a replay of a burst would break the arrival bound, so its start waits
+  // a replay keeps the spacing of the originals, and its start waits until the whole replay fits the arrival bound
   function automatic bit replay_fits();
-    int level [4];
-    int floor [4];
-    int slots [4];
+    mel_run_meter trial = arrived_meter.copy();
     int index = expect_seq - sent[0].seq;
     int first_at = cycle;
     int second_at;
     int when = cycle;
-    for (int k = 0; k < 4; k++) begin
-      level[k] = arrival_level[k];
-      floor[k] = arrival_floor[k];
-    end
     for (int i = index; i < sent.size(); i++) begin
       if (i > index) begin
         first_at = second_at + sent[i].gap_before;
       end
       second_at = first_at + sent[i].half_gap;
       while (when <= second_at) begin
-        for (int k = 0; k < 4; k++) begin
-          slots[k] = 0;
-        end
         if (when == first_at && sent[i].first.hdr) begin
-          slots[sent[i].first.slice] += sent[i].first.slots;
+          trial.add(sent[i].first.data);
         end
         if (when == second_at && sent[i].second.hdr) begin
-          slots[sent[i].second.slice] += sent[i].second.slots;
+          trial.add(sent[i].second.data);
         end
-        for (int k = 0; k < 4; k++) begin
-          level[k] += slots[k] - 3;
-          if (level[k] - floor[k] > 35) begin
-            return 1'b0;
-          end
-          if (level[k] < floor[k]) begin
-            floor[k] = level[k];
-          end
+        if (!steps_within(trial)) begin
+          return 1'b0;
         end
         when++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // one cycle of the trial meter for every slice, within the bound
+  function automatic bit steps_within(mel_run_meter trial);
+    for (int k = 0; k < 4; k++) begin
+      if (trial.step(k) >= 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // an injected flit waits until both its halves, in this cycle and the next, fit the arrival bound
+  function automatic bit flit_fits(half_t first, half_t second);
+    mel_run_meter trial = arrived_meter.copy();
+    half_t halves [2] = '{first, second};
+    for (int i = 0; i < 2; i++) begin
+      if (halves[i].hdr) begin
+        trial.add(halves[i].data);
+      end
+      if (!steps_within(trial)) begin
+        return 1'b0;
       end
     end
     return 1'b1;
@@ -1279,7 +1239,8 @@ module mel_tb;
       return;
     end
     if (inject_mode && inject_q.size() > 0) begin
-      if (inject_half == 0 && half_state == 0 && cycle - last_second_cycle >= inject_q[0].gap) begin
+      if (inject_half == 0 && half_state == 0 && cycle - last_second_cycle >= inject_q[0].gap
+          && (!arrival_check || flit_fits(inject_q[0].first, inject_q[0].second))) begin
         open_injected = 1'b1;
         open_inject_good = inject_q[0].good;
         open_flit(inject_q[0].first);
@@ -1318,6 +1279,96 @@ module mel_tb;
     end
   endfunction
 
+  // receive side driven from a case file: one line a cycle at dl_rx_*, and the headers that the good verdicts release
+
+  localparam int CASE_LINES = 8192;
+  localparam logic [7:0] CASE_CYCLE = 8'h01;
+  localparam logic [7:0] CASE_REQUEST = 8'h02;
+  localparam logic [7:0] CASE_RESPONSE = 8'h03;
+
+  logic [527:0] case_lines [CASE_LINES];
+  bit case_drive = 1'b0;
+  bit case_done = 1'b0;
+  int case_index = 0;
+  int case_halves = 0;
+  int case_headers = 0;
+  half_t case_first;
+
+  typedef struct {
+    half_t half [2];
+  } case_flit_t;
+
+  case_flit_t case_flits [$];
+
+  function automatic void case_step();
+    logic [527:0] line;
+    logic [7:0] flags;
+    half_t half;
+    case_flit_t flit;
+    while (!case_done) begin
+      line = case_lines[case_index];
+      if ($isunknown(line[7:0]) || !(line[7:0] inside {CASE_CYCLE, CASE_REQUEST, CASE_RESPONSE})) begin
+        case_done = 1'b1;
+        break;
+      end
+      case_index++;
+      if (line[7:0] == CASE_CYCLE) begin
+        break;
+      end
+      if (line[7:0] == CASE_REQUEST) begin
+        rxq_req[int'(line[9:8])].push_back(line[111:16]);
+      end else begin
+        rxq_rsp[int'(line[9:8])].push_back(line[63:16]);
+      end
+      case_headers++;
+    end
+    if (case_done) begin
+      dl_rx_valid = 1'b0;
+      dl_rx_verdict_valid = 1'b0;
+      return;
+    end
+
+    flags = line[15:8];
+    dl_rx_valid = flags[0];
+    dl_rx_hdr = flags[1];
+    dl_rx_last = flags[2];
+    dl_rx_verdict_valid = flags[3];
+    dl_rx_verdict_good = flags[4];
+    dl_rx_data = line[527:16];
+    if (dl_rx_valid) begin
+      half = header_half(dl_rx_data);
+      half.hdr = dl_rx_hdr;
+      if (half.hdr) begin
+        count_rx_hf++;
+        case_halves++;
+        arrived_meter.add(dl_rx_data);
+      end
+      if (!dl_rx_last) begin
+        case_first = half;
+      end else begin
+        flit.half[0] = case_first;
+        flit.half[1] = half;
+        case_flits.push_back(flit);
+      end
+    end
+    if (dl_rx_verdict_valid) begin
+      if (case_flits.size() == 0) begin
+        fail("case file gives a verdict with no flit waiting");
+        return;
+      end
+      flit = case_flits.pop_front();
+      for (int i = 0; i < 2; i++) begin
+        half = flit.half[i];
+        if (dl_rx_verdict_good) begin
+          release_headers(half, cycle);
+        end else if (half.hdr && half.slots > 0 && !(i == 1 && flit.half[0].hdr && flit.half[0].slots > 0
+                                                     && flit.half[0].slice == half.slice)) begin
+          count_rx_bad[half.slice]++;
+        end
+      end
+    end
+  endfunction
+
   function automatic void link_step();
     bit took;
     half_t taken;
@@ -1342,11 +1393,14 @@ module mel_tb;
     end else if (stall_start_percent > 0 && rng.percent(stall_start_percent)) begin
       stall_left = rng.range(stall_min, stall_max);
     end
-    // nothing is taken before the power-on reset has acted, since the output register starts at random
+    // nothing is taken before the power-on reset has acted, since the output register starts at random; a
+    // half-flit is held while the replays delivered lately leave it no room in the arrival bound, but not when the
+    // slice's own stream breaks the bound, so that the transmit check sees it
     dl_tx_ready = checks_on && stall_left == 0 && !force_ready_low && !(toggle_percent > 0 && rng.percent(toggle_percent))
                   && !replay_active && !(replay_due() && half_state == 0) && !inject_mode
                   && (half_state == 1 || sent.size() < replay_capacity)
-                  && (!arrival_check || dl_tx_valid !== 1'b1 || arrival_allows(dl_tx_data));
+                  && (!arrival_check || dl_tx_valid !== 1'b1 || arrived_meter.allows(dl_tx_data)
+                      || !sent_meter.allows(dl_tx_data));
 
     if (dl_tx_valid !== 1'b1) begin
       tx_showing = 1'b0;
@@ -1358,13 +1412,17 @@ module mel_tb;
     taken = header_half(dl_tx_data);
     if (took) begin
       tx_check(dl_tx_data);
+      sent_meter.add(dl_tx_data);
       tx_showing = 1'b0;
     end
     send_stage(took, taken);
-    for (int k = 0; k < 4; k++) begin
-      arrival_step(k, arrival_sent[k]);
-      arrival_sent[k] = 0;
-      bound_step(k);
+    if (case_drive) begin
+      case_step();
+    end
+    bound_step();
+
+    if (case_drive) begin
+      return;
     end
 
     if (deliveries.size() > 0 && deliveries[0].due == cycle) begin
@@ -1480,6 +1538,35 @@ module mel_tb;
     end
   endfunction
 
+`ifdef MEL_TB_STORE_PROBE
+  // every arrival must find a free entry, unless the test overflows the store on purpose
+  function automatic void store_probe_step();
+    bit overflow [4];
+    store_taken[0] = int'(dut.u_slice0.u_rx_store.occupancy);
+    store_taken[1] = int'(dut.u_slice1.u_rx_store.occupancy);
+    store_taken[2] = int'(dut.u_slice2.u_rx_store.occupancy);
+    store_taken[3] = int'(dut.u_slice3.u_rx_store.occupancy);
+    overflow[0] = dut.u_slice0.u_rx_store.overflow_event === 1'b1;
+    overflow[1] = dut.u_slice1.u_rx_store.overflow_event === 1'b1;
+    overflow[2] = dut.u_slice2.u_rx_store.overflow_event === 1'b1;
+    overflow[3] = dut.u_slice3.u_rx_store.overflow_event === 1'b1;
+    if (!checks_on || core_reset_active) begin
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!rx_lossy[k] && store_taken[k] > store_peak[k]) begin
+        store_peak[k] = store_taken[k];
+        if (store_limit > 0 && store_taken[k] > store_limit) begin
+          fail($sformatf("slice %0d receive store holds %0d entries, limit %0d", k, store_taken[k], store_limit));
+        end
+      end
+      if (overflow[k] && !rx_lossy[k]) begin
+        fail($sformatf("slice %0d receive store full at an arrival (%0d entries taken)", k, store_taken[k]));
+      end
+    end
+  endfunction
+
+`endif
   // core cycle
 
   always begin
@@ -1487,6 +1574,9 @@ module mel_tb;
     cycle++;
     core_reset_step();
     core_output_checks();
+`ifdef MEL_TB_STORE_PROBE
+    store_probe_step();
+`endif
     rx_check();
     source_step();
     link_step();
@@ -2850,11 +2940,12 @@ module mel_tb;
     end
   endtask
 
-  // The receive store is filled past 16 half-flits within the arrival bound. Each flit holds four compressed
-  // requests between three responses, then one response alone, which the decoder pops together with the end of
-  // the first half. Flits come every 3 cycles in the burst and every 4 after it, and bad flits of one response
-  // land among them while the store is at its fullest.
-  localparam int STORE_BURST = 28;
+  // The receive store is filled past 16 half-flits within the arrival bound. Half-flits of seven responses, one
+  // per flit, first build a backlog of decoder runs. Then each flit holds four compressed requests between three
+  // responses, and one response alone, which the decoder pops together with the end of the first half, and bad
+  // flits of one response land among them while the store is at its fullest. Every flit comes as soon as the
+  // bound allows.
+  localparam int STORE_DENSE = 9;
   localparam int STORE_BAD_FROM = 18;
   localparam int STORE_FLITS = 50;
 
@@ -2881,9 +2972,15 @@ module mel_tb;
     inject(craft_end(k), payload_half(), 1'b1);
     drain();
 
-    // windows of earlier traffic run out before the bound is checked
     wait_cycles(60);
-    bound_check = 1'b1;
+    for (int f = 0; f < STORE_DENSE; f++) begin
+      item.first = response_half(k, SLOTS);
+      item.second = payload_half();
+      expect_responses(item.first, SLOTS);
+      item.good = 1'b1;
+      item.gap = 1;
+      inject_q.push_back(item);
+    end
     for (int f = 0; f < STORE_FLITS; f++) begin
       craft_start();
       for (int j = 0; j < SLOTS; j++) begin
@@ -2905,7 +3002,7 @@ module mel_tb;
       item.second = response_half(k, 1);
       expect_responses(item.second, 1);
       item.good = 1'b1;
-      item.gap = f > STORE_BAD_FROM && f % 3 == 1 ? 1 : (f < STORE_BURST ? 2 : 3);
+      item.gap = 1;
       inject_q.push_back(item);
       if (f >= STORE_BAD_FROM && f % 3 == 0) begin
         item.first = response_half(k, 1);
@@ -2917,8 +3014,16 @@ module mel_tb;
     end
     inject_wait();
     drain();
-    bound_check = 1'b0;
     reg_check({8'(k + 1), REG_STATUS});
+  endtask
+
+  // a run that names a case file goes on into it after its own part; the case writes the receive mirror of its
+  // slice, so nothing is sent on that run's link after it
+  task automatic store_case_named();
+    string name;
+    if ($value$plusargs("case=%s", name)) begin
+      store_case(name);
+    end
   endtask
 
   task automatic test_errors();
@@ -3046,7 +3151,7 @@ module mel_tb;
       inject_wait();
       drain(4000);
       arrival_check = 1'b1;
-      arrival_floor[k] = arrival_level[k];
+      arrived_meter.settle(k);
       rx_dropped[k] += rxq_rsp[k].size();
       rxq_rsp[k].delete();
       rx_lossy[k] = 1'b0;
@@ -3065,6 +3170,7 @@ module mel_tb;
       drain();
     end
     check_all_registers();
+    store_case_named();
   endtask
 
   // compression vectors written by the reference model
@@ -3113,6 +3219,50 @@ module mel_tb;
       fail($sformatf("only %0d vectors read from %s", count, file));
     end
     check_all_registers();
+    store_case_named();
+  endtask
+
+  // receive store from a case file, which drives dl_rx_* cycle by cycle within the arrival bound; every header
+  // that a good verdict releases must leave the receive ports unchanged, with STATUS.overflow clear
+  task automatic store_case(string name);
+    string file = $sformatf("tests/cases/%s.hex", name);
+    int waited = 0;
+    int case_start;
+    for (int i = 0; i < CASE_LINES; i++) begin
+      case_lines[i] = 'x;
+    end
+    $readmemh(file, case_lines);
+    if ($isunknown(case_lines[0][7:0])) begin
+      fail($sformatf("no lines read from %s", file));
+      return;
+    end
+    junk_inputs = 1'b0;
+    drain();
+
+    // windows of earlier traffic run out first
+    wait_cycles(60);
+    case_index = 0;
+    case_done = 1'b0;
+    case_halves = 0;
+    case_headers = 0;
+    case_flits.delete();
+    case_drive = 1'b1;
+    case_start = cycle;
+    while (!case_done && waited < CASE_LINES) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain();
+    case_drive = 1'b0;
+    $display("case %s from cycle %0d: %0d lines, %0d header half-flits, %0d headers expected", name, case_start,
+             case_index, case_halves, case_headers);
+    check_all_registers();
+  endtask
+
+  task automatic test_store_bound();
+    string name = "store_bound_runs";
+    void'($value$plusargs("case=%s", name));
+    store_case(name);
   endtask
 
   // random mixed traffic with stalls, replays and ring traffic
@@ -3173,6 +3323,9 @@ module mel_tb;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
+`ifdef MEL_TB_STORE_PROBE
+    void'($value$plusargs("store_limit=%d", store_limit));
+`endif
     rng = new(longint'(seed));
     ring_node_id = 6'(rng.range(1, 62));
     link_delay = rng.range(2, 6);
@@ -3218,6 +3371,7 @@ module mel_tb;
       "vectors": test_vectors();
       "random": test_random(1'b0);
       "random_resets": test_random(1'b1);
+      "store_bound": test_store_bound();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

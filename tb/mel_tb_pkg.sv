@@ -110,6 +110,123 @@ package mel_tb_pkg;
     endfunction
   endclass
 
+  // Decoder runs and half-flits of each slice against the arrival bound of the interface document (section
+  // Data-link receive): in every window of n cycles at most n + RUN_EXCESS runs in at most n/2 + HALF_EXCESS
+  // half-flits. A run is what the receive decoder takes in one cycle: from its first slot, at most one request
+  // item and one response, reaching at most slots 1 and 2 of the slice's next half-flit, and not a pair that
+  // starts in slot 2 there.
+  localparam int RUN_EXCESS = 45;
+  localparam int HALF_EXCESS = 3;
+  localparam int METER_RUNS = 0;
+  localparam int METER_HALVES = 1;
+
+  class mel_run_meter;
+    bit run_open [4];
+    bit run_request [4];
+    bit run_response [4];
+    int run_age [4];
+    int count [4][2];
+    int level [4][2];
+    int floor [4][2];
+    int peak [2];
+
+    function new();
+      restart();
+      peak = '{0, 0};
+    endfunction
+
+    function void restart();
+      for (int k = 0; k < 4; k++) begin
+        run_open[k] = 1'b0;
+        run_request[k] = 1'b0;
+        run_response[k] = 1'b0;
+        run_age[k] = 0;
+        for (int i = 0; i < 2; i++) begin
+          count[k][i] = 0;
+          level[k][i] = 0;
+          floor[k][i] = 0;
+        end
+      end
+    endfunction
+
+    function mel_run_meter copy();
+      mel_run_meter twin = new this;
+      return twin;
+    endfunction
+
+    // one header half-flit, as the control slot gives its kinds and slice
+    function void add(logic [511:0] data);
+      int k = int'(data[22:21]);
+      logic [2:0] kind;
+      bit request;
+      bit pair;
+      bit reach;
+      count[k][METER_HALVES]++;
+      if (run_open[k]) begin
+        run_age[k]++;
+      end
+      for (int j = 1; j <= SLOTS; j++) begin
+        kind = data[3*(j-1) +: 3];
+        if (kind == KIND_EMPTY || (kind == KIND_FULL_SECOND && j > 1 && data[3*(j-2) +: 3] == KIND_FULL_FIRST)) begin
+          continue;
+        end
+        request = kind != KIND_RESPONSE;
+        pair = kind == KIND_FULL_FIRST && j < SLOTS && data[3*j +: 3] == KIND_FULL_SECOND;
+        reach = run_age[k] == 0 || (run_age[k] == 1 && (j == 1 || (j == 2 && !pair)));
+        if (!run_open[k] || !reach || (request ? run_request[k] : run_response[k])) begin
+          count[k][METER_RUNS]++;
+          run_open[k] = 1'b1;
+          run_request[k] = 1'b0;
+          run_response[k] = 1'b0;
+          run_age[k] = 0;
+        end
+        if (request) begin
+          run_request[k] = 1'b1;
+        end else begin
+          run_response[k] = 1'b1;
+        end
+      end
+    endfunction
+
+    // End of a cycle for slice k. Half-flits count two each, so that n/2 stays in whole numbers. Returns the
+    // measure that went over the bound (a window that does is closed there), or -1. Traffic that breaks the
+    // bound on purpose is stepped unwatched, so that it leaves no peak.
+    function int step(int k, bit watched = 1'b1);
+      int weight [2] = '{1, 2};
+      int limit [2] = '{RUN_EXCESS, 2 * HALF_EXCESS};
+      int over = -1;
+      for (int i = 0; i < 2; i++) begin
+        level[k][i] += weight[i] * count[k][i] - 1;
+        count[k][i] = 0;
+        if (level[k][i] < floor[k][i]) begin
+          floor[k][i] = level[k][i];
+        end
+        if (watched && level[k][i] - floor[k][i] > peak[i]) begin
+          peak[i] = level[k][i] - floor[k][i];
+        end
+        if (level[k][i] - floor[k][i] > limit[i]) begin
+          floor[k][i] = level[k][i];
+          over = i;
+        end
+      end
+      return over;
+    endfunction
+
+    // whether one more half-flit in this cycle keeps its slice within the bound
+    function bit allows(logic [511:0] data);
+      mel_run_meter trial = copy();
+      trial.add(data);
+      return trial.step(int'(data[22:21])) < 0;
+    endfunction
+
+    // every window so far is closed, as after traffic that broke the bound on purpose
+    function void settle(int k);
+      for (int i = 0; i < 2; i++) begin
+        floor[k][i] = level[k][i];
+      end
+    endfunction
+  endclass
+
   // transmit cache of one slice, as the address compression rule states it
   class mel_tx_cache;
     int ways;
