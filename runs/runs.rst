@@ -38,6 +38,12 @@ later in the named commit.
    to4    top   whole sign-off, levels fail    f3f3cfd                  +21.6     0         +9.0 (FF) 0         0       5,100
    to5    top   whole sign-off OPEN (power and 0f25592                  +21.6     0         +9.0 (FF) 0         0       5,100
                 ir on tool rows)
+   ir3    top   sign-off power and ir on to5   98ebc41                  VDD 7.76%, VSS 7.90% (command); own 1.67%, 1.49%
+   t4     top   routed, delay cells at slice   f1a9928 (slice of so3)   +29.2     0         +8.3 (FF) 0         0
+                outputs; flat +42.1 / +7.8 ps
+   b2     both  store bound, 30 entries        2a4950d                  store_bound_runs peaks at 28 entries
+   so4    slice whole sign-off, 30 entries     2a4950d                  +9.7      0         +8.9 (FF) 0         0
+                (goals fail)
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
