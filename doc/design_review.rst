@@ -170,3 +170,42 @@ each row names the testbench run, model or check that covers it.
        Configuration ring), and a request that arrives while one is in
        progress is dropped without a reply.
      - regs
+   * - R16
+     - A flit whose second half arrives several cycles after its first keeps
+       the arrival bound in decoder runs, yet its first half's runs wait for
+       the verdict while the bound counts the gap as drain time. About 52
+       runs queue against the 46 of the depth table, and 30 entries overflow
+       (worked case of 114 cycles on slice 2, responses only).
+     - high
+     - None yet. Either the interface requires the second half in the cycle
+       after the first, or the store is sized for one delayed first half
+       (about 33 entries).
+     - none yet (open, signoff/pending ``store_flit_gap``)
+   * - R17
+     - A slice of 30 entries cannot meet the outline frozen at RTL freeze:
+       150.77 by 160.38 um against 133.92 um wide.
+     - high
+     - None yet. The deeper store stands, and the outline miss is listed.
+     - goals check of the slice's sign-off (run so4)
+   * - R18
+     - A bad flit of another slice whose slice index is corrupted is stored
+       by the slice that it names and counted against its bound, which no
+       data-link layer can prevent.
+     - low
+     - None yet. The bound would be stated on the flits as sent, with an
+       allowance for bad half-flits.
+     - none yet
+   * - R19
+     - The interface's definition of a run skips empty slots, so a split
+       full-address pair counts as one request item, while the decoder and
+       the bench count two.
+     - low
+     - None yet. A pair is to be defined as a first slot directly followed
+       by its second slot in the same half-flit.
+     - none yet
+   * - R20
+     - The property check that proves the half-flit part of the sender's
+       bound is not in the repository, so it cannot be run again.
+     - low
+     - None yet.
+     - none yet
