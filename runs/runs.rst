@@ -64,3 +64,4 @@ Runs so2 and to3 are ``signoff run signoff/NAME.toml --record``; ``signoff.csv``
 that command and holds the figures of the last recorded run of each level. Run f2 is ``make flat-timing`` and
 run ir1 ``make top-ir``, both on the databases of to3.
 Run ci6, the same on 0f25592 with the bench of run m1, passed in 12 minutes.
+Run ci7, the same on 9c5c9dd with the 30-entry store and its bench, passed in 11.5 minutes.
