@@ -177,10 +177,13 @@ each row names the testbench run, model or check that covers it.
        runs queue against the 46 of the depth table, and 30 entries overflow
        (worked case of 114 cycles on slice 2, responses only).
      - high
-     - None yet. Either the interface requires the second half in the cycle
-       after the first, or the store is sized for one delayed first half
-       (about 33 entries).
-     - none yet (open, signoff/pending ``store_flit_gap``)
+     - The interface requires a flit's second half-flit in the cycle after
+       its first (interface document, section Data-link receive), which the
+       depth derivation relies on. A flit crosses the link as one unit, so a
+       data-link layer that forwards half-flits as they arrive meets it. The store stays
+       at 30 entries.
+     - the testbench's check of consecutive halves at ``dl_rx``, in every
+       run, with ``store_flit_gap`` as its spoiled input (run b3)
    * - R17
      - A slice of 30 entries cannot meet the outline frozen at RTL freeze:
        150.77 by 160.38 um against 133.92 um wide.
@@ -200,9 +203,11 @@ each row names the testbench run, model or check that covers it.
        full-address pair counts as one request item, while the decoder and
        the bench count two.
      - low
-     - None yet. A pair is to be defined as a first slot directly followed
-       by its second slot in the same half-flit.
-     - none yet
+     - A pair is a first slot directly followed by its second slot in the
+       same half-flit, and empty slots are not skipped inside it (interface
+       document, section Data-link receive). The decoder and the bench
+       already counted so.
+     - the bench's run meter (``mel_run_meter``), in every run (run b3)
    * - R20
      - The property check that proves the half-flit part of the sender's
        bound is not in the repository, so it cannot be run again.

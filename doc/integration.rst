@@ -54,8 +54,14 @@ The data-link block must also keep to the receive rules of the interface
 document (section Data-link receive):
 
 - the delivery order of half-flits and the fixed delay of each verdict,
+- the second half-flit of every flit, header or payload, delivered in the
+  cycle after its first, replays included,
 - the arrival bound for each slice, in half-flits and decoder runs, counted
   over good and bad flits and replayed copies together.
+
+The slice checks neither of the last two. A break of either can fill the
+receive store, which then drops the half-flit that finds it full and sets
+``STATUS.overflow``.
 
 The link partner's own traffic keeps the arrival bound when the partner is
 another Melaleuca-TLP port whose data-link layer forwards half-flits as they
@@ -64,8 +70,9 @@ Arrival bound). Replays are the data-link block's part. A replayed flit counts
 a second time, so the block must hold a replay, and the new half-flits behind
 it, until they fit. A data-link layer that starts a replay before it fits,
 or gathers half-flits and sends them closer together than they were produced,
-can break the bound, and the receive store then drops half-flits and sets
-``STATUS.overflow``.
+can break the bound. Pairing each half-flit taken at ``dl_tx_*`` with the one
+taken in the next cycle, or with a payload half-flit when none is taken then,
+keeps the spacing at which the half-flits were produced.
 
 Configuration ring
 ------------------

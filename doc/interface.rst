@@ -103,9 +103,10 @@ slot *j* and the second in slot *j+1*.
 
 The slots of a half-flit are filled from slot 1 upwards with no gap, and the
 slots after the last header are empty. A receiver skips an empty slot wherever
-it stands, so a gap that a sender should not leave loses nothing. Within one slice, slots are sent in the
-order in which their headers were accepted. A request and a response accepted
-at the same edge are sent request first.
+it stands, so a gap that a sender should not leave loses nothing, except
+between the two slots of a full-address request, which it splits. Within one
+slice, slots are sent in the order in which their headers were accepted. A
+request and a response accepted at the same edge are sent request first.
 
 Address compression
 -------------------
@@ -247,16 +248,27 @@ and bad flits count alike, and so does every replayed copy.
 
 A run is the work that the slice's receive decoder does in one cycle. The
 slice's header half-flits are read as one sequence of slots, in arrival order
-and in slot order within each half-flit, with empty slots skipped. A
-full-address pair (first slot followed by its second slot) is one request
-item, a response slot is a response, and every other slot, a reserved kind
-included, is a request item. A run starts at the first slot that no earlier
-run holds and takes the slots after it while it holds at most one request
-item and one response and while they stand in the half-flit where it started
-or in slots 1 and 2 of the next half-flit. A pair that starts in slot 2 of
-the next half-flit ends the run. Runs are counted in this way from the first
-half-flit after ``dl_rx_enable`` rises, and a window holds the runs that start
-in it.
+and in slot order within each half-flit. A full-address pair is a first slot
+directly followed by its second slot in the same half-flit, and it is one
+request item. Empty slots are skipped, but not inside a pair, so a first slot
+and a second slot with an empty slot between them, or in two half-flits, are
+two request items. A response slot is a response, and every other slot, a
+reserved kind included, is a request item. A run starts at the first slot that
+no earlier run holds and takes the slots after it while it holds at most one
+request item and one response and while they stand in the half-flit where it
+started or in slots 1 and 2 of the next half-flit. A pair that starts in slot
+2 of the next half-flit ends the run. Runs are counted in this way from the
+first half-flit after ``dl_rx_enable`` rises, and a window holds the runs that
+start in it.
+
+Consecutive halves. Once the first half-flit of a flit has arrived, its second
+half-flit, header or payload, must arrive in the next cycle. A flit crosses the
+link as one unit at one half-flit a cycle, so a data-link layer that forwards
+half-flits as they arrive delivers the two halves back to back. Replayed flits keep the rule too. The slice
+does not check it. The store depth relies on it as much as on the bound,
+because a flit whose halves arrive apart can fill the store while the bound is
+kept. The half-flit that then finds the store full is dropped and sets
+``STATUS.overflow``.
 
 The data-link layer must keep the bound with everything it delivers. A
 replayed flit counts a second time, so keeping the original spacing is not

@@ -426,13 +426,13 @@ at the edge at which the decoder takes its last item.
 The decoder takes one run a cycle, the run that the interface document
 (section Data-link receive) defines for the arrival bound. The run starts at
 the cursor in the oldest released entry and is the longest stretch of slots,
-in slot order and on into slots 1 and 2 of the next released entry, that
-holds at most one request item and one response. A full-address pair is one
-request item, and a pair that would start in slot 2 of the next entry ends
-the run. The decoder drains one request and one response a cycle only where
-the two classes alternate in slot order. An entry of seven responses takes
-seven cycles, and one of four compressed requests and three responses in turn
-takes four.
+in slot order and on into slots 1 and 2 of the next released entry, that holds
+at most one request item and one response. A full-address pair, a first slot
+directly followed by its second slot in the same entry, is one request item,
+and a pair that would start in slot 2 of the next entry ends the run. The
+decoder drains one request and one response a cycle only where the two classes
+alternate in slot order. An entry of seven responses takes seven cycles, and
+one of four compressed requests and three responses in turn takes four.
 
 The depth follows from the arrival bound in runs and half-flits (section
 Arrival bound below).
@@ -457,9 +457,17 @@ Arrival bound below).
    depth                             30
    ================================= ========== ==========================================
 
-A first half whose second half comes later waits longer for its verdict, but
-the cycles between the two halves carry no half-flit, so the count does not
-grow.
+The first step relies on the interface rule that a flit's second half arrives
+in the cycle after its first. A flit crosses the link as one unit at one
+half-flit a cycle, so the data-link layer meets the rule by forwarding
+half-flits as they arrive. A gap of g
+cycles between the halves would hold the first half's runs, up to seven, for g
+more cycles before their verdict, while the bound counts those cycles as drain
+time. A first half of seven responses followed by its second half 8 cycles
+late, then a backlog built up to the runs limit, leaves about 52 runs queued
+against the 46 of the table, and the store of 30 entries overflows (design
+review, finding R16). The testbench checks the rule at ``dl_rx_*`` in every
+run, and its case ``store_flit_gap`` breaks it on purpose.
 
 Each entry holds a half-flit's kinds and slots, 469 flops, and the 30 entries
 take 14,070 flops a slice. The RTL had 24 entries at freeze, so the bound

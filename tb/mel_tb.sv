@@ -901,7 +901,6 @@ module mel_tb;
     half_t first;
     half_t second;
     int gap_before;
-    int half_gap;
     bit good;
     int ack_due;
   } flit_t;
@@ -920,7 +919,6 @@ module mel_tb;
   int bad_percent = 0;
   int force_corrupt = 0;
   int payload_first_percent = 0;
-  int intra_gap_percent = 0;
   int stall_start_percent = 0;
   int stall_min = 1;
   int stall_max = 1;
@@ -937,7 +935,6 @@ module mel_tb;
   bit link_down = 1'b1;
   int half_state = 0;
   half_t open_first;
-  int open_first_cycle = 0;
   int open_gap_before = 1;
   bit open_corrupt = 1'b0;
   bit open_injected = 1'b0;
@@ -1074,7 +1071,6 @@ module mel_tb;
 
   function automatic void open_flit(half_t half);
     open_first = half;
-    open_first_cycle = cycle;
     open_gap_before = flit_count == 0 ? 1 : int'(cycle - last_second_cycle);
     open_corrupt = open_injected ? !open_inject_good : decide_corrupt();
     half_state = 1;
@@ -1107,7 +1103,6 @@ module mel_tb;
     flit.first = open_first;
     flit.second = half;
     flit.gap_before = open_gap_before;
-    flit.half_gap = int'(cycle - open_first_cycle);
     good = !open_corrupt && flit.seq == expect_seq;
     flit.good = good;
     flit.ack_due = cycle + link_delay + 4 + replay_delay;
@@ -1135,7 +1130,7 @@ module mel_tb;
       if (i > index) begin
         first_at = second_at + sent[i].gap_before;
       end
-      second_at = first_at + sent[i].half_gap;
+      second_at = first_at + 1;
       while (when <= second_at) begin
         if (when == first_at && sent[i].first.hdr) begin
           trial.add(sent[i].first.data);
@@ -1204,12 +1199,11 @@ module mel_tb;
         $display("trace %0d: replay flit %0d", cycle, sent[index].seq);
       end
       open_first = sent[index].first;
-      open_first_cycle = cycle;
       open_corrupt = decide_corrupt();
       half_state = 1;
       transmit(sent[index].first, 1'b0, open_corrupt);
       replay_half = 1;
-      replay_next_due = cycle + sent[index].half_gap;
+      replay_next_due = cycle + 1;
     end else begin
       transmit(sent[index].second, 1'b1, open_corrupt);
       half_state = 0;
@@ -1238,8 +1232,13 @@ module mel_tb;
       replay_stage();
       return;
     end
+    // a flit's second half follows its first in the next cycle, as a payload half when the sender has none ready
+    if (half_state == 1 && inject_half == 0) begin
+      close_flit(took ? taken : payload_half());
+      return;
+    end
     if (inject_mode && inject_q.size() > 0) begin
-      if (inject_half == 0 && half_state == 0 && cycle - last_second_cycle >= inject_q[0].gap
+      if (inject_half == 0 && cycle - last_second_cycle >= inject_q[0].gap
           && (!arrival_check || flit_fits(inject_q[0].first, inject_q[0].second))) begin
         open_injected = 1'b1;
         open_inject_good = inject_q[0].good;
@@ -1253,15 +1252,7 @@ module mel_tb;
       return;
     end
     if (took) begin
-      if (half_state == 0) begin
-        open_flit(taken);
-      end else begin
-        close_flit(taken);
-      end
-    end else if (half_state == 1) begin
-      if (!rng.percent(intra_gap_percent)) begin
-        close_flit(payload_half());
-      end
+      open_flit(taken);
     end else if (payload_first_percent > 0 && rng.percent(payload_first_percent)) begin
       open_flit(payload_half());
     end
@@ -1471,6 +1462,18 @@ module mel_tb;
     end
   endfunction
 
+  // a flit's second half must reach dl_rx in the cycle after its first (interface document, section Data-link
+  // receive), unless dl_rx_enable falls in between
+  bit rx_first_delivered = 1'b0;
+
+  function automatic void rx_flit_check();
+    bit delivered = dl_rx_enable === 1'b1 && dl_rx_valid === 1'b1;
+    if (rx_first_delivered && dl_rx_enable === 1'b1 && !(delivered && dl_rx_last === 1'b1)) begin
+      fail("dl_rx: the second half of a flit does not follow its first in the next cycle");
+    end
+    rx_first_delivered = delivered && dl_rx_last !== 1'b1;
+  endfunction
+
   // receive checker
 
   function automatic void rx_check_one(int k, bit request, logic [95:0] header);
@@ -1580,6 +1583,7 @@ module mel_tb;
     rx_check();
     source_step();
     link_step();
+    rx_flit_check();
     if (errors >= max_errors || cycle > watchdog_cycles) begin
       if (cycle > watchdog_cycles) begin
         fail("watchdog");
@@ -2098,7 +2102,6 @@ module mel_tb;
     bad_percent = 0;
     force_corrupt = 0;
     payload_first_percent = 0;
-    intra_gap_percent = 0;
     stall_start_percent = 0;
     toggle_percent = 0;
     force_ready_low = 1'b0;
@@ -3270,7 +3273,6 @@ module mel_tb;
   task automatic test_random(bit with_resets);
     forward_enable = 1'b1;
     payload_first_percent = 10;
-    intra_gap_percent = 10;
     background_start(0);
     for (int phase = 0; phase < 8; phase++) begin
       near_streams = rng.range(1, 6);
