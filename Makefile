@@ -59,7 +59,8 @@ ci: lint check-model bench ci-slice-gate early check-floorplan
 
 # own checks of what the sign-off command does not measure, each with its spoiled twin that must fail
 own-checks: scan-shift-slice scan-shift-top xcheck vt-share check-floorplan-placed flat-timing \
-	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad flat-timing-skew-bad top-ir top-ir-bad check-power-sources-bad
+	scan-shift-slice-bad scan-shift-top-bad xcheck-bad vt-share-bad check-floorplan-bad flat-timing-bad flat-timing-skew-bad top-ir top-ir-bad check-power-sources-bad \
+	prove-sender-bound prove-sender-bound-bad
 
 # the top's run reads the slice's verdict, so the slice's run comes first
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views check-power-sources | slice-signoff

@@ -212,5 +212,9 @@ each row names the testbench run, model or check that covers it.
      - The property check that proves the half-flit part of the sender's
        bound is not in the repository, so it cannot be run again.
      - low
-     - None yet.
-     - none yet
+     - The check is in the repository with its job and reads the RTL of
+       ``mel_fab_if``, ``mel_tx_pack`` and ``mel_tx_arb``. It proves the
+       bound of 6, and the same check with a bound of 5 must end on a
+       counterexample.
+     - ``make prove-sender-bound``, with ``prove-sender-bound-bad`` as its
+       spoiled twin

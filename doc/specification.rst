@@ -523,9 +523,10 @@ check of the RTL of one slice's fabric interface and packer
 window that ends at the current cycle, the check takes twice the slice's
 half-flits taken at ``dl_tx_*`` less the window's length, and proves that this
 never exceeds 6 from reset on, whatever the compressor's choice of slot kind,
-the pushes of the other three slices and ``dl_tx_ready``. The constant cannot
-be lowered. After a stall that fills the output register and the three
-landing entries, seven half-flits of one slice can leave in eight cycles.
+the pushes of the other three slices and ``dl_tx_ready``. The check runs as
+``make prove-sender-bound``. The constant cannot be lowered. After a stall
+that fills the output register and the three landing entries, seven
+half-flits of one slice can leave in eight cycles.
 
 Replays. The data-link layer delivers what the sender sends after a fixed
 delay, which keeps the bound, but a replayed flit counts a second time, so

@@ -72,7 +72,7 @@ the stand-in does not change the result.
 The limit of 5 fails on a stall that fills the output register and the three landing entries: seven half-flits
 of slice 0 leave in eight cycles, so the constant 3 of the draft is exact and the depth arithmetic stands. The
 spoiled packer, which pushes a part-full half-flit on any credit, breaks the bound, so the two-credit rule is
-what keeps it. The harness and its script were not committed.
+what keeps it. The harness and its script are in ``formal/sender_bound``, and ``make prove-sender-bound`` runs them.
 
 Depth
 -----

@@ -90,6 +90,28 @@ xcheck-bad:
 		$(CHECKS_BUILD)/xcheck_bad/simulation.log,$(XCHECK_OPTIONS)),$(CHECKS_BUILD)/xcheck_bad/simulation.log,\
 		xcheck: [a-z0-9_]+ is,xcheck: dl_rx_enable is unknown)
 
+# half-flit part of the sender's arrival bound, proved on the rtl of one slice's transmit side and the arbiter
+.PHONY: prove-sender-bound prove-sender-bound-bad
+
+SENDER_BOUND_BUILD = $(CHECKS_BUILD)/sender_bound
+SENDER_BOUND_JOB = formal/sender_bound/sender_bound.sby
+SENDER_BOUND_RESULT = Proved output|returned|failed assertion|DONE \(
+SENDER_BOUND_FAILURE = failed assertion|counterexample trace|DONE \(
+SENDER_BOUND_REFUTED = failed assertion harness\.|counterexample trace: .*/trace\.vcd|DONE \(FAIL
+
+# $(call sender_bound,task): a shell command, 0 only when the task ends in PASS
+sender_bound = mkdir -p $(SENDER_BOUND_BUILD) && sby -f -j 1 -d $(SENDER_BOUND_BUILD)/$(1) $(SENDER_BOUND_JOB) $(1) \
+	> $(SENDER_BOUND_BUILD)/$(1).log 2>&1 && grep -q 'DONE (PASS, rc=0)' $(SENDER_BOUND_BUILD)/$(1).log
+
+prove-sender-bound:
+	$(call timed,$(call sender_bound,limit6),$(SENDER_BOUND_BUILD)/limit6.log,$(SENDER_BOUND_RESULT))
+
+# the same bound at 5, which a stall that fills the output register and the three landing entries breaks; a
+# search to 40 cycles must end on the bound's assertion with a trace
+prove-sender-bound-bad:
+	$(call must_fail,$(call sender_bound,limit5),$(SENDER_BOUND_BUILD)/limit5.log,$(SENDER_BOUND_FAILURE),$(SENDER_BOUND_REFUTED))
+	@test -s $(SENDER_BOUND_BUILD)/limit5/engine_0/trace.vcd || { echo "$@: no counterexample trace"; false; }
+
 # slvt share, from the newer of each level's final and placed DEF
 VT_SHARE_LIMIT = 25
 vt_share_defs = $(wildcard $(1)/final.def $(1)/7_place.def)
