@@ -19,6 +19,9 @@ module mel_tx_arb (
   localparam int EntryBits = KindBits + SlotBits;
 
   logic [Slices-1:0][Depth-1:0][EntryBits-1:0] selectable;
+  // kept, so that synthesis builds each fifo's read mux beside its own entries and the grant mux after it,
+  // rather than one flat mux over all twelve entries whose gates pair entries of different slices
+  (* keep *)
   logic [Slices-1:0][EntryBits-1:0]             head;
   logic [Slices-1:0][Depth-1:0]                 occupied;
   logic [Slices-1:0][Depth-1:0]                 occupied_next;

@@ -44,8 +44,10 @@ later in the named commit.
    b2     both  store bound, 30 entries        2a4950d                  store_bound_runs peaks at 28 entries
    so4    slice whole sign-off, 30 entries     2a4950d                  +9.7      0         +8.9 (FF) 0         0
                 (goals fail)
-   b3     both  flit halves back to back,      tree of 238c491          store_flit_gap rejected at its gap; 12 bench runs pass
+   b3     both  flit halves back to back,      aa655e0                  store_flit_gap rejected at its gap; 12 bench runs pass
                 run definition of a pair
+   t5     top   routed, GDS, 30-entry slice,   tree before next commit  +11.8     0         +7.1 (FF) 325 (GR)  0
+                heads of the landing FIFOs kept
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
