@@ -46,7 +46,7 @@ later in the named commit.
                 (goals fail)
    b3     both  flit halves back to back,      aa655e0                  store_flit_gap rejected at its gap; 12 bench runs pass
                 run definition of a pair
-   t5     top   routed, GDS, 30-entry slice,   tree before next commit  +11.8     0         +7.1 (FF) 325 (GR)  0
+   t5     top   routed, GDS, 30-entry slice,   d8469da                  +11.8     0         +7.1 (FF) 325 (GR)  0
                 heads of the landing FIFOs kept
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
