@@ -4,18 +4,18 @@ slice,bench_rx_hf_per_kcycle,1000
 slice,bench_slice_hdr_per_kcycle,1000
 slice,bench_tx_hf_per_kcycle,1000
 slice,bench_tx_latency_max_cycles,6
-slice,cell_area_um2,10663.1
-slice,core_area_um2,20847.1
-slice,die_area_um2,21478.1
+slice,cell_area_um2,12342.4
+slice,core_area_um2,23512.8
+slice,die_area_um2,24180.2
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.007775
+slice,hold_slack_ns,0.008899
 slice,period_ns,0.941
-slice,power_mw,70.4677
-slice,setup_slack_ns,0.023112
-slice,synth_cells,43042
-slice,timed_endpoints,69616
-slice,wire_length_um,456423
+slice,power_mw,70.1668
+slice,setup_slack_ns,0.009701
+slice,synth_cells,48201
+slice,timed_endpoints,81340
+slice,wire_length_um,519781
 top,bench_cycles,12206
 top,bench_rx_hf_per_kcycle,1000
 top,bench_slice_hdr_per_kcycle,1000
