@@ -573,7 +573,11 @@ through one buffer between the die edge and the slice pin.
   register, a registered one-cycle ``sp_tx_credit`` goes back to its slice.
   The arbiter's pop and each FIFO's read pointer form a single-cycle loop
   across the spine, up to about 330 um long for ``u_slice3``, so the FIFO's
-  read mux and the arbiter's select are kept to one level each.
+  read mux and the arbiter's select are kept to one level each. The head of
+  each FIFO is kept as a net through synthesis, so that the read mux is built
+  from that FIFO's own entries beside them. A flat mux over all twelve entries
+  pairs entries of slices up to 250 um apart in one gate, and the top then no
+  longer routes (run t5).
 - Receive broadcast. The input register at ``dl_rx_*`` and the broadcast
   register stand near the inner corner. The broadcast register drives the
   same data to all four slices and the valid only to the named one. Nothing is
