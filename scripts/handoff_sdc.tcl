@@ -14,6 +14,18 @@ foreach corner $::env(SDC_CORNERS) {
 # constraints as timed behind the clock tree
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
+
+# A plain timer passes no rising edge through a clock gate whose test enable is held at 1, so in the shift mode
+# every register behind a gate would be left unclocked. The hand-off frees scan_en there, which times every path
+# at the shift clocks, and bounds it like a strap, to one core period and with no hold check.
+set scan_enable [get_ports scan_en]
+if {[sta::pin_case_logic_value [sta::get_port_pin $scan_enable]] eq "1"} {
+    unset_case_analysis $scan_enable
+    set_input_delay 0 -clock clk $scan_enable
+    set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $scan_enable
+    set_false_path -hold -from $scan_enable
+}
+
 write_sdc -digits 6 $::env(SDC_WRITTEN)
 
 # With several corners loaded the writer names the slow library of each driving cell, which a reader that

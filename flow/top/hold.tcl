@@ -1,9 +1,23 @@
 # one delay cell on each slice output that misses hold
 # the landing entries capture about 26 ps after the slices' registers launch at FF, behind a clock path that the
 # two share only for its first two levels, so every spine output of a slice needs 30 to 40 ps. Padded with the
-# repair's plain buffers, that came to 3.5 cells a pin (6,652 in all); the kit's delay cells give it with one,
-# placed at the pin before the net fans out to the entries
+# repair's plain buffers, that came to 3.5 cells a pin (6,652 in all); the kit's delay cells give it with one.
+# The cell stands at the middle of the entries that it drives, because a delay cell beside the pin drove up to
+# 44 um of wire to them and its slew passed the limit of 0.32 ns at SS (run to6)
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc loads_centre {driver} {
+    set xs {}
+    set ys {}
+    foreach load [[$driver getNet] getITerms] {
+        if {$load eq $driver} continue
+        lassign [centre_um [[$load getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
 
 proc pad_slice_outputs {margin} {
     unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells { string cat */ $cell }]]
@@ -28,7 +42,7 @@ proc pad_slice_outputs {margin} {
             }
             set name [$slice getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]
             insert_buffer -net [[$iterm getNet] getName] -buffer_cell $chosen -buffer_name hold_pad_$name \
-                -net_name hold_pad_$name
+                -net_name hold_pad_$name -location [loads_centre $iterm]
             incr count
         }
     }
