@@ -48,6 +48,14 @@ later in the named commit.
                 run definition of a pair
    t5     top   routed, GDS, 30-entry slice,   d8469da                  +11.8     0         +7.1 (FF) 325 (GR)  0
                 heads of the landing FIFOs kept
+   so5    slice whole sign-off, 30 entries,    aa655e0                  +9.7      0         +8.9 (FF) 0         0
+                --record (goals open)
+   to6    top   whole sign-off on t5, --record d8469da                  +16.1     0         +6.2 (FF) 0         0
+                (slew, ir, goals)
+   t6     top   routed, hold cells beside      595c563                  +10.2     0         +8.3 (FF)           0
+                their entries
+   f3     both  flat timing on t6, SS and FF   595c563                  +7.0      0         +8.7 (FF)
+                in func and shift
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in

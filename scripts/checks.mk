@@ -183,12 +183,14 @@ flat-timing-bad: $(FLAT_INPUTS)
 		$(FLAT_BUILD)/bad/flat_timing.log,budget of u_slice[0-9]/sp_rx_valid ,u_slice2/sp_rx_valid )
 
 # the same at SS in functional mode, with 30 ps on the top's clock wire into u_slice0, under 1 ps as routed
-# (tests/cases/flat_timing_skew_bad.tcl): only that placement may leave the skew limit, and only its pin may
-# spread the four clock pins
+# (tests/cases/flat_timing_skew_bad.tcl): only that placement may leave the skew limit late, and only its pin
+# may spread the four clock pins. The detour also raises the mean arrival by about a quarter of itself, so
+# another placement may leave the limit early, by a negative offset
 FLAT_SKEW_FAILURE = skew of u_slice[0-9]: .*FAIL|clock pins .*FAIL
+FLAT_SKEW_SPOILED = skew of u_slice0:|u_slice0 farthest|skew of u_slice[1-3]: .* -[0-9.]+ ps off the mean arrival
 flat-timing-skew-bad: $(FLAT_INPUTS)
 	$(call must_fail,$(call flat_timing,$(FLAT_BUILD)/skew_bad,func_ss,FLAT_EDIT=tests/cases/flat_timing_skew_bad.tcl),\
-		$(FLAT_BUILD)/skew_bad/flat_timing.log,$(FLAT_SKEW_FAILURE),skew of u_slice0:|u_slice0 farthest)
+		$(FLAT_BUILD)/skew_bad/flat_timing.log,$(FLAT_SKEW_FAILURE),$(FLAT_SKEW_SPOILED))
 
 # static ir drop of the top's own grid, from the bumps to the slices' supply pins and the top's cells, at the power
 # that the sign-off counts: each slice at its own run's power, the top's cells at their power on the workload.
