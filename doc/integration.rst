@@ -8,9 +8,11 @@ data-link and FEC block. The ports, formats, registers and resets are defined
 in the interface document. Sizes, budgets, clock targets, the power grid and
 the scan chains are derived in the specification.
 
-Every measured figure below names its run. The top's sign-off has not yet run
-on the layout of run t5, so each top figure is a flow report of that layout
-and not a sign-off figure.
+Every measured figure below names its run. The top's figures are the flow's
+reports of the layout of run t6, except power and IR drop, which come from the
+top's sign-off on the previous layout (run to6 on run t5). The release run
+rel1, a run of ``make signoff`` on a clean checkout, is to reproduce the
+figures of runs so5, t6 and f3.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -22,27 +24,40 @@ and not a sign-off figure.
      - figures taken from it
    * - so5
      - slice
-     - sign-off run of the 30-entry slice, the layout that run t5 places.
+     - sign-off run of the 30-entry slice, the layout that runs t5 and t6
+       place.
        Not signed off: the outline goals fail (150.77 um wide and
        24,180 um2 against 133.92 um and 21,478 um2) and so does the record
        check. Every other check passes.
      - slice outline, power, IR drop, clock arrival and port skew, and the
        slice's LEF and stitch report
-   * - t5
+   * - t6
      - top
-     - routed top at commit d8469da on the slice of run so5, with the flow's
-       reports of the floorplan, grid, scan stitch and finish stages
+     - routed top at commit 595c563 on the slice of run so5, with each slice
+       output's hold delay cell placed at the middle of the landing entries
+       that it drives, and the flow's reports of the floorplan, grid, scan
+       stitch and finish stages
      - top outline, pins, bumps, clock balance, top scan chains
-   * - t4
+   * - f3
      - both
-     - flat timing of the routed top and slices on the 24-entry slice, the
-       last flat timing run
+     - flat timing of run t6, both netlists with extracted parasitics, at SS
+       and FF in functional and shift modes
      - margins against the slice's port budgets, skew of the port registers
+   * - to6
+     - top
+     - sign-off run of the top on the layout of run t5 (commit d8469da), which
+       differs from run t6 only in where the hold delay cells stand. Timing
+       passes at every mode and corner (setup +16.1 ps at SS, hold +6.2 ps
+       at FF). Not signed off: four pins exceed the slew limit at SS, the
+       worst behind a delay cell 44 um from its entries, which run t6 moves,
+       the routing and levels checks fail on stale pending rows, and the IR
+       drop and the outline goals stay open.
+     - power of the top's own cells, top IR drop
 
 Placement beside the data-link block
 ------------------------------------
 
-The block is 371.52 by 521.10 um (run t5). The notch is 160.76 by 340.61 um,
+The block is 371.52 by 521.10 um (run t6). The notch is 160.76 by 340.61 um,
 28.3% of the bounding box, which leaves 138,844 um2 for the L. Its inner
 corner stands at (210.762, 340.605) um. The outline is wider than the goal
 stated at RTL freeze (specification, section RTL freeze and outline), because
@@ -59,10 +74,10 @@ Top pins
 --------
 
 Pins stand two tracks (0.096 um) apart within each group and reach 0.3 um
-into the die. Positions are pin centres along the edge, from run t5's
+into the die. Positions are pin centres along the edge, from run t6's
 floorplan.
 
-.. list-table:: Top pins by edge (run t5)
+.. list-table:: Top pins by edge (run t6)
    :header-rows: 1
    :widths: 16 7 20 57
 
@@ -178,7 +193,7 @@ outward from ``clk``, so a slice mirrored north to south keeps its control
 bits beside the clock pin. The orientations come from the top's layout
 settings.
 
-.. list-table:: Placements (run t5)
+.. list-table:: Placements (run t6)
    :header-rows: 1
    :widths: 11 11 20 58
 
@@ -254,8 +269,7 @@ link).
 The slice has one set of budgets for all four placements, derived for the
 worst of them (specification, section Port budgets). The last two columns are
 the least margin of any placement against these budgets in the flat timing of
-run t4, late at SS and early at FF, which is where each group is tightest. Run
-t4 is of the 24-entry slice, and flat timing has not run on run t5.
+run f3, late at SS and early at FF, which is where each group is tightest.
 
 .. list-table:: Slice port budgets (the slice's constraints and sign-off configuration)
    :header-rows: 1
@@ -267,56 +281,56 @@ t4 is of the 24-entry slice, and flat timing has not run on run t5.
      - early share (ps)
      - drive or load
      - ports of a placement
-     - late margin (ps), t4
-     - early margin (ps), t4
+     - late margin (ps), f3
+     - early margin (ps), f3
    * - fabric in
      - ``fab_req_valid``, ``fab_req_hdr``, ``fab_rsp_valid``, ``fab_rsp_hdr``
      - 560
      - 0
      - BUFx4
      - 146
-     - 47.2
-     - 24.6
+     - 16.4
+     - 15.7
    * - fabric out
      - ``fab_req_ready``, ``fab_rsp_ready``, ``fab_rx_*``
      - 560
      - 0
      - 4 fF
      - 148
-     - 33.0
-     - 14.3
+     - 33.1
+     - 30.7
    * - spine transmit
      - ``sp_tx_valid``, ``sp_tx_kind``, ``sp_tx_slots``
      - 450
      - 0
      - 4 fF
      - 470
-     - 75.3
-     - 22.7
+     - 128.9
+     - 35.8
    * - spine receive
      - ``sp_rx_valid``, ``sp_rx_flit_end``, ``sp_rx_kind``, ``sp_rx_slots``
      - 450
      - 0
      - BUFx4
      - 471
-     - 31.8
-     - 51.5
+     - 16.3
+     - 42.6
    * - verdict
      - ``sp_rx_verdict_valid``, ``sp_rx_verdict_good``
      - 450
      - 0
      - BUFx4
      - 2
-     - 71.3
-     - 96.7
+     - 73.4
+     - 76.3
    * - credit
      - ``sp_tx_credit``
      - 450
      - 0
      - BUFx4
      - 1
-     - 307.1
-     - 45.4
+     - 274.4
+     - 46.1
    * - register bus
      - ``sp_cfg_valid``, ``sp_cfg_write``, ``sp_cfg_addr``, ``sp_cfg_wdata``
        in, ``sp_cfg_ack``, ``sp_cfg_rdata`` out
@@ -324,30 +338,30 @@ t4 is of the 24-entry slice, and flat timing has not run on run t5.
      - 0
      - BUFx4 in, 4 fF out
      - 42 in, 33 out
-     - 36.3
-     - 33.8
+     - 56.6
+     - 42.2
    * - reset
      - ``rst_n``, registered in the top
      - 450
      - 0
      - BUFx4
      - 1
-     - 250.5
-     - 52.1
+     - 136.3
+     - 57.6
    * - scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 560
      - 0
      - BUFx4 in, 4 fF out
      - 9 in, 8 out
-     - 134.7
-     - 16.1
+     - 109.6
+     - 17.1
 
 The slice keeps 941 − 30 − 560 = 351 ps of the cycle on a fabric or scan path
 and 461 ps on a spine path. Functional mode holds ``scan_en`` at 0, and
 ``sp_cfg_wdata[31:3]`` are not read, so neither is timed there. Shift mode
 keeps these budgets against its 10 ns period. None of the 5,204 slice pins
-that run t4 times misses its budget, at SS or at FF.
+that run f3 times misses its budget, at SS or at FF.
 
 Clocks
 ------
@@ -374,56 +388,57 @@ own at the spine's north end and is not balanced to ``clk``.
      - run
    * - ``clk`` port to the slice clock pins, SS
      - 150 ps, all four within 10 ps
-     - 169.5 to 174.7 ps, 5.2 ps apart
-     - t5, flow
+     - 171.9 to 177.6 ps, 5.7 ps apart
+     - t6, flow
    * - the same at FF
      -
-     - 107.2 to 112.4 ps, 5.2 ps apart
-     - t5, flow
+     - 108.2 to 114.0 ps, 5.8 ps apart
+     - t6, flow
    * - slice clock pin to the slice's port registers, mean at SS
      - 250 ps (estimate)
      - 253.1 ps (TT 192.9 ps, FF 159.5 ps)
      - so5, sign-off
    * - ``clk`` port to the top's registers, mean at SS
      - 400 ps
-     - 421.4 ps
-     - t5, flow
+     - 423.9 ps
+     - t6, flow
    * - the same at FF
      -
-     - 264.3 ps
-     - t5, flow
+     - 266.1 ps
+     - t6, flow
    * - mean of each slice's registers against the top's, SS
      - equal
-     - −6.1 to −2.0 ps
-     - t5, flow
+     - −6.1 to −3.6 ps
+     - t6, flow
    * - the same at FF
      - equal
-     - +1.0 to +10.2 ps
-     - t5, flow
+     - +0.9 to +9.9 ps
+     - t6, flow
    * - port registers inside the slice against their mean
      - at most 47.05 ps (sign-off)
      - 11.7 ps at SS, 9.1 ps at TT, 9.8 ps at FF
      - so5, sign-off
    * - mean of each placement's port registers against the flat mean arrival
      - at most 10 ps (flat timing)
-     - +3.0 to +6.8 ps at SS, +2.1 to +5.5 ps at FF
-     - t4
+     - −5.8 to −3.0 ps at SS, −5.9 to +3.8 ps at FF
+     - f3
    * - ``clk`` rising at the top's registers, both corners, early to late
      -
-     - 235.0 to 467.6 ps
-     - t5, flow
+     - 236.7 to 476.9 ps
+     - t6, flow
    * - ``ring_clk`` rising at its registers, early to late
      -
-     - 48.6 to 102.5 ps
-     - t5, flow
+     - 48.5 to 102.1 ps
+     - t6, flow
 
-The slice figures of run t5 are the arrival at each slice's clock pin plus the
-insertion that the slice's timing view gives at that pin (219.0 to 270.6 ps at
-SS). The skew report of run t5's finish stage counts the slice clock pins as
-sinks, so its ``clk`` figure (310.6 ps of setup skew) is not a skew between
-registers. Its ``ring_clk`` setup skew is 92.4 ps with the 30 ps of
-uncertainty. The port registers of run t5 are not measured, because flat
-timing has not run on it.
+The slice figures of run t6 are the arrival at each slice's clock pin plus the
+insertion that the slice's timing view gives at that pin (220.0 to 270.3 ps at
+SS). The skew report of run t6's finish stage counts the slice clock pins as
+sinks, so its ``clk`` figure (309.1 ps of setup skew) is not a skew between
+registers. Its ``ring_clk`` setup skew is 92.2 ps with the 30 ps of
+uncertainty. Flat timing (run f3) measures the port registers themselves, and
+it puts the four slice clock pins 5.9 ps apart at SS and 5.8 ps at FF, close
+to the flow's figures.
 
 Both clocks must run whenever a reset is asserted, because no register of the
 block has an asynchronous reset. A core reset also needs ``ring_clk``, since
@@ -509,7 +524,7 @@ slices present M5 supply straps, and the top's grid runs on M8 and M9 with via
 stacks down to them. The block's IR-drop limit counts from the bumps inward,
 so the drop in the package and the bumps themselves comes on top of it.
 
-.. list-table:: Bump array (run t5, grid stage)
+.. list-table:: Bump array (run t6, grid stage)
    :header-rows: 1
    :widths: 25 75
 
@@ -529,7 +544,7 @@ so the drop in the package and the bumps themselves comes on top of it.
    * - feed points
      - six a bump, three along each of the two straps of its rail under the
        pad: 258 on VDD and 252 on VSS. The top's sign-off configuration holds
-       exactly the list that run t5's grid stage writes.
+       exactly the list that run t6's grid stage writes.
 
 .. list-table:: Power and current per rail at TT (0.7 V)
    :header-rows: 1
@@ -545,11 +560,17 @@ so the drop in the package and the bumps themselves comes on top of it.
      - 280.7 mW, 401 mA
      - so5
    * - the top's own cells
-     - not measured
-     - 
+     - 8.83 mW, 12.6 mA
+     - to6, sign-off
+   * - whole block
+     - 289.5 mW, 413.6 mA
+     - to6, sign-off
    * - mean current of a bump, slices alone
      - 9.3 mA a VDD bump, 9.5 mA a VSS bump
-     - so5 and t5
+     - so5 and t6
+   * - mean current of a bump, whole block
+     - 9.6 mA a VDD bump, 9.8 mA a VSS bump
+     - to6 and t6
 
 The SRAMs have only a typical placeholder view (section Memories), so the
 power and every IR figure through it are estimates.
@@ -571,8 +592,9 @@ power and every IR figure through it are estimates.
    * - top
      - 2%
      - 14 mV
-     - not measured on this layout
-     - 
+     - 6.65% VDD (46.6 mV), 7.18% VSS (50.3 mV) in the sign-off
+       command's model, open
+     - to6, sign-off
    * - whole
      - 3%
      - 21 mV
@@ -580,9 +602,13 @@ power and every IR figure through it are estimates.
      - 
 
 The slice and top limits are those of the locked limits, and the whole
-block's is the specification's (section Power). The top's drop on the layout
-of run t5 comes with its sign-off. The last figures, of the 24-entry top, are
-in the record of run ir3.
+block's is the specification's (section Power). The sign-off command draws
+each slice's whole current at the middle of each of its M5 supply straps, so
+the top's worst points in run to6 are the middles of ``u_slice0`` (VDD) and
+``u_slice3`` (VSS), and the check stays open on that model. The project's own
+IR-drop check reads the sign-off's power per instance, whose names follow the
+layout, so it has not run on the top of the 30-entry slice. Its last figures,
+of the 24-entry top, are in the record of run ir3.
 
 Scan and test
 -------------
@@ -611,12 +637,12 @@ timing at speed is the chip's to close.
      - 3
      - ``scan_in[34:32]``
      - 2,423, 2,423 and 2,424
-     - t5, stitch report
+     - t6, stitch report
    * - top, ``ring_clk``
      - 1
      - ``scan_in[35]``
      - 188
-     - t5, stitch report
+     - t6, stitch report
 
 Each chain is in one clock domain, so none needs a lockup latch. ASAP7's scan
 flop has only an inverting output, so a chain of L flops inverts L times, and
@@ -689,9 +715,11 @@ at SS, TT and FF.
 
 The hand-off stops when a level's sign-off run is missing or judged another
 layout than the one handed off, because its SPEF files come from that run.
-The shift-mode SDC files are still open. Read alone in a plain timer, they
-leave the endpoints behind the clock gates unclocked, since that timer finds
-no clock path through a gate while ``scan_en`` is held at 1.
+A plain timer finds no clock path through a clock gate whose test enable is
+held at 1, so the shift-mode SDC files leave ``scan_en`` free instead of
+holding it there. It is bounded like a strap, to one period of ``clk`` (10 ns)
+with no hold check, and every register is clocked. Read alone at SS, TT and
+FF, the shift-mode SDC files of both levels leave no endpoint unclocked.
 
 Sign-off status
 ---------------

@@ -864,8 +864,9 @@ notch's inner corner, with a column just west of the notch and a row just
 above it, since the arbiter, the data-link registers and the clock root stand
 at that corner. Pads are 16 by 16 um, and each bump is given to the sign-off
 as points on its rail's M9 straps under its pad, three along each strap.
-Bumps whose pad would overlap the notch are left out, which leaves 40 VDD and
-40 VSS bumps on the outline of 337.8 by 521.1 um, about 4 mA each. The grid
+Bumps whose pad would overlap the notch are left out, which leaves 43 VDD and
+42 VSS bumps on the outline of 371.5 by 521.1 um of the 30-entry slice. At the
+sign-off's 289.5 mW (run to6) a rail carries 414 mA, about 10 mA a bump. The grid
 stage writes the bump list, and the top's sign-off configuration carries the
 feed points that it gives.
 
@@ -877,12 +878,12 @@ floorplan, and the chains are stitched by location after the first global
 placement. Each chain is in one clock domain, so no chain needs a lockup
 latch.
 
-.. table:: Chains (the stitch reports of run so2 and the top of run to3)
+.. table:: Chains (the stitch reports of runs so5 and t6)
 
    ============== ======== ====================== ==========================
    level          chains   ports                  flops a chain
    ============== ======== ====================== ==========================
-   slice *k*      8        ``scan_in[8k+7:8k]``   2,099 or 2,100 (16,797 in
+   slice *k*      8        ``scan_in[8k+7:8k]``   2,465 or 2,466 (19,725 in
                                                   all)
    top, core      3        ``scan_in[34:32]``     2,423 or 2,424
    top, ring      1        ``scan_in[35]``        188
@@ -895,7 +896,7 @@ inverted when L is odd. The stitch writes each chain's length and order to
 its report, and the scan shift simulation takes L from there. No chain ends
 on the first stage of a synchronizer. A first stage is always followed in its
 chain by another flop. Chains shift at 100 MHz in shift mode. The longest
-chain then loads in about 24 us.
+chain then loads in about 25 us.
 
 Budgets
 -------
@@ -992,7 +993,7 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit 72501d5. The runs that decided the layout (so2,
-to3 and f2) left it unchanged. One change followed, below. The outline that the utilization gives is stated here so
+to3 and f2) left it unchanged. Two changes followed, below. The outline that the utilization gives is stated here so
 that it can join the limits as a goal. Both are held as goals in the
 sign-off configurations.
 
@@ -1002,6 +1003,12 @@ arrival bound and overflows 24 entries. The slice's outline is re-derived from
 the new netlist by the floorplan's rule of 52% starting utilization. The new
 outline is given in the run record Receive store bound, and the table below
 stays the outline at freeze.
+
+The heads of the landing FIFOs in ``mel_tx_arb`` carry the ``keep`` attribute
+since the top of the wider slice failed to route (run t5). The attribute
+changes no logic. It holds synthesis to the two levels of mux that the
+arbiter's design states (section Top and spine), and the equivalence check
+of the top covers it.
 
 .. table:: Outline at RTL freeze
 
