@@ -187,19 +187,21 @@ twelve runs above among them), SIGNOFF PARTIAL because no other check was run.
 Slice outline
 -------------
 
-.. note::
+The 30-entry slice synthesizes to 48,201 cells with its eight SRAMs (run so5), and the floorplan's rule of 52%
+starting utilization gives it the outline below. The top follows with its margins, channels and spine.
 
-   Place held for the layout run of the 30-entry slice. Its figures, re-derived by the floorplan's rule of 52%
-   starting utilization, go here: cells, flops and SRAMs of the synthesized slice, outline width and height,
-   bounding box, and the top's outline that follows from it.
-
-.. table:: Slice outline with 30 entries
+.. table:: Slice outline with 30 entries (runs so5 and t6)
 
    ======= ============= ============= =================== ==========================
    level   width         height        bounding box        basis
    ======= ============= ============= =================== ==========================
-   slice   (to come)     (to come)     (to come)           (to come)
+   slice   150.768 um    160.38 um     24,180 um2          48,201 cells and 8 SRAMs at
+                                                           52% starting utilization
+   top     371.52 um     521.10 um     193,599 um2         the slice's outline with the
+                                                           margins, channels and spine
    ======= ============= ============= =================== ==========================
+
+Both pass their outline goals' limits only in height, and stay listed (``slice:goals``, ``top:goals``).
 
 Not done or not checked
 -----------------------
@@ -208,6 +210,6 @@ Not done or not checked
   and no sequence was found that takes 29 or 30.
 - The runs part of the bound is proved by hand. The property check covers the half-flit part only, from a
   common reset of slice and arbiter, for slice 0 with the other slices free.
-- The slice was not synthesized or laid out with 30 entries here, and the sign-off command's layout checks were
-  not run. The slice's flop table (specification, section Budgets) and the text of section First synthesis
-  still give 24 entries.
+- The slice was not synthesized or laid out with 30 entries in this run. That was done in runs so4 and so5,
+  whose figures stand above. The slice's flop table (specification, section Budgets) and the text of section
+  First synthesis still give 24 entries.
