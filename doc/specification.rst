@@ -652,9 +652,12 @@ They are recomputed from the slice outline that the first synthesis sets.
 For a slice of W by H um the same margins and channels give a die of
 (2W + 75) by (3H + 40) um and a notch of (W + 25) by (2H + 10) um.
 
-The slice as synthesized (43,050 cells, 16,797 flops, run ci2) is 133.92 by
-160.38 um at 52%, so the die placed by the flow is 337.82 by 521.10 um
-(176,000 um2 of box), with a notch of about 143.9 by 340.6 um, 28% of the box.
+The slice as synthesized with the 30-entry store (48,201 cells, 19,725 flops,
+run so5) is 150.77 by 160.38 um at 52%, so the die placed by the flow is
+371.52 by 521.10 um (193,600 um2 of box), with a notch of 160.76 by 340.61 um,
+28% of the box. The RTL at freeze, with 24 entries (43,050 cells, 16,797 flops,
+run ci2), gave 133.92 by 160.38 um and a die of 337.82 by 521.10 um, the
+outline of section RTL freeze.
 The die follows the slice's LEF, and the top's floorplan script derives it
 from there with the margins and channels above.
 

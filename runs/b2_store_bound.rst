@@ -201,7 +201,7 @@ starting utilization gives it the outline below. The top follows with its margin
                                                            margins, channels and spine
    ======= ============= ============= =================== ==========================
 
-Both pass their outline goals' limits only in height, and stay listed (``slice:goals``, ``top:goals``).
+Both miss their outline goals in width and area, and the misses stay listed (``slice:goals``, ``top:goals``).
 
 Not done or not checked
 -----------------------
@@ -211,5 +211,4 @@ Not done or not checked
 - The runs part of the bound is proved by hand. The property check covers the half-flit part only, from a
   common reset of slice and arbiter, for slice 0 with the other slices free.
 - The slice was not synthesized or laid out with 30 entries in this run. That was done in runs so4 and so5,
-  whose figures stand above. The slice's flop table (specification, section Budgets) and the text of section
-  First synthesis still give 24 entries.
+  whose figures stand above.
