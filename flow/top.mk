@@ -90,21 +90,25 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 # clock tree, routing and finish, timed at SS and FF together with the slice's own views, and with the layout
 # tool's own settings for them
-TOP_BACKEND = 8_cts 9_route 10_finish
+TOP_BACKEND = 8_cts 9_route 10_eco 11_finish
 TOP_SCRIPT_8_cts = cts
 TOP_SCRIPT_9_route = route
-TOP_SCRIPT_10_finish = finish
+TOP_SCRIPT_10_eco = eco
+TOP_SCRIPT_11_finish = finish
 TOP_INPUT_8_cts = 7_place.odb
 TOP_INPUT_9_route = 8_cts.odb
-TOP_INPUT_10_finish = 9_route.odb
-TOP_PRODUCTS_10_finish = final.odb final.def final.v final.spef
+TOP_INPUT_10_eco = 9_route.odb
+TOP_INPUT_11_finish = 10_eco.odb
+TOP_PRODUCTS_11_finish = final.odb final.def final.v final.spef
+# the eco stage times with the sign-off's functional constraints
+TOP_KEY_FILES_10_eco = constraints/top_func.sdc
 TOP_BACKEND_FILES = flow/top/corners.tcl flow/top/balance.tcl flow/top/hold.tcl $(TOOLS_DIR)/top_backend.tcl $(TOP_FINAL_LIBS)
 TOP_BACKEND_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LIB=$(word 1,$(TOP_FINAL_LIBS)) \
 	TOP_SLICE_FAST_LIB=$(word 2,$(TOP_FINAL_LIBS)) TOP_LAYOUT_SETTINGS=$(TOOLS_DIR)/top_backend.tcl
 
 define top_backend_stage
 $(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_FINAL_LIBS) FORCE
-	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_BACKEND_FILES) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC),$(KIT_SLOW_LIBS) \
+	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_BACKEND_FILES) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_KEY_FILES_$(1)),$(KIT_SLOW_LIBS) \
 		$(KIT_FAST_LIBS) $(KIT_DONT_USE) $(KIT_FILL_CELLS) $(TOP_SIGNAL_LAYERS))
 
 $(TOP_BUILD)/$(1).odb $(addprefix $(TOP_BUILD)/,$(TOP_PRODUCTS_$(1))) &: $(TOP_BUILD)/$(1).key
