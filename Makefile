@@ -14,7 +14,7 @@ RTL = $(wildcard rtl/*.sv)
 SIM_MODELS = $(wildcard tb/models/*.sv)
 LEVELS = slice top
 
-.PHONY: help lint check-model bench bench-slice bench-top early ci ci-slice-gate signoff own-checks top-signoff
+.PHONY: help lint check-model bench bench-slice bench-top early ci ci-slice-gate signoff signoff-levels own-checks top-signoff
 
 help:
 	@echo "make ci        checks of every landing (the test command)"
@@ -67,7 +67,14 @@ top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def slice-views check-pow
 	signoff run signoff/top.toml
 
 # the hand-off's constraints are checked once the hand-off is written, so these stay last
-signoff: slice-signoff top-signoff own-checks handoff handoff-sdc-check handoff-sdc-check-bad
+# The top takes the slice's final views once they exist, and its provisional views from the placed slice
+# before; make decides that when it reads this file, so the slice's views are made by a make of their own first,
+# and the top is never built on the provisional views in this run
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) signoff-levels
+
+signoff-levels: slice-signoff top-signoff own-checks handoff handoff-sdc-check handoff-sdc-check-bad
 
 # the README's picture: the routed top
 doc/layout.png: $(TOP_BUILD)/final.def scripts/picture.tcl
