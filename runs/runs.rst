@@ -31,23 +31,31 @@ later in the named commit.
                 fail (command)
    f2     both  flat timing, all four modes    6903b35                  +21.5     0         +0.6 (FF)
                 and corners, budgets, skew
-   ir1    top   own IR drop, corner fails      6903b35                  VDD 28.5 mV, VSS 17.7 mV against 14 mV
-   ir2    top   own IR drop, bumps anchored    08e619c                  VDD 26.5 mV, VSS 16.7 mV against 14 mV
-   m1     both  surviving mutants, two caught  f3f3cfd                  control mutants at the top 85% to 95%
+   ir1    top   own IR drop, corner fails      6903b35
+                VDD 28.5, VSS 17.7 mV (14 mV)
+   ir2    top   own IR drop, bumps anchored    08e619c
+                VDD 26.5, VSS 16.7 mV (14 mV)
+   m1     both  surviving mutants, two caught  f3f3cfd
+                control at the top 85 to 95%
    so3    slice whole sign-off PASS, goals     f3f3cfd (RTL of 72501d5) +23.1     0         +7.8 (FF) 0         0       10,663
    to4    top   whole sign-off, levels fail    f3f3cfd                  +21.6     0         +9.0 (FF) 0         0       5,100
    to5    top   whole sign-off OPEN (power and 0f25592                  +21.6     0         +9.0 (FF) 0         0       5,100
                 ir on tool rows)
-   ir3    top   sign-off power and ir on to5   98ebc41                  VDD 7.76%, VSS 7.90% (command); own 1.67%, 1.49%
+   ir3    top   sign-off power and ir on to5   98ebc41
+                command 7.76% VDD, 7.90% VSS;
+                own check 1.67% VDD, 1.49% VSS
    t4     top   routed, delay cells at slice   f1a9928 (slice of so3)   +29.2     0         +8.3 (FF) 0         0
                 outputs; flat +42.1 / +7.8 ps
-   b2     both  store bound, 30 entries        2a4950d                  store_bound_runs peaks at 28 entries
+   b2     both  store bound, 30 entries        2a4950d
+                store_bound_runs peaks at 28
    so4    slice whole sign-off, 30 entries     2a4950d                  +9.7      0         +8.9 (FF) 0         0
                 (goals fail)
-   b3     both  flit halves back to back,      aa655e0                  store_flit_gap rejected at its gap; 12 bench runs pass
+   b3     both  flit halves back to back,      aa655e0
                 run definition of a pair
+                store_flit_gap rejected at its
+                gap; 12 bench runs pass
    t5     top   routed, GDS, 30-entry slice,   d8469da                  +11.8     0         +7.1 (FF) 325 (GR)  0
-                heads of the landing FIFOs kept
+                landing FIFO heads kept
    so5    slice whole sign-off, 30 entries,    aa655e0                  +9.7      0         +8.9 (FF) 0         0
                 --record (goals open)
    to6    top   whole sign-off on t5, --record d8469da                  +16.1     0         +6.2 (FF) 0         0
@@ -56,6 +64,10 @@ later in the named commit.
                 their entries
    f3     both  flat timing on t6, SS and FF   595c563                  +7.0      0         +8.7 (FF)
                 in func and shift
+   rel1   both  make signoff, clean checkout   61cfeb4                  -4.4      -4.4
+                (top on provisional views)
+   rel2   top   rebuilt on final views, ECO;   c89cd6b                  +11.0     0         +7.0 (FF)           0
+                sign-off lost with the machine
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -77,3 +89,5 @@ that command and holds the figures of the last recorded run of each level. Run f
 run ir1 ``make top-ir``, both on the databases of to3.
 Run ci6, the same on 0f25592 with the bench of run m1, passed in 12 minutes.
 Run ci7, the same on 9c5c9dd with the 30-entry store and its bench, passed in 11.5 minutes.
+Run ci8, the same on c89cd6b, passed in 12 minutes.
+Run ci9, the same on 786a35f, passed in 16 minutes beside run rel3.

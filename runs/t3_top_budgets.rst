@@ -1,5 +1,5 @@
 Top rebuilt against the slice's budgets, flat timing and the top's IR drop (runs t3, f2 and ir1)
-============================================================================================
+================================================================================================
 
 The top was rebuilt from synthesis on the slice of run so2 (its views, one corner a session). Eight threads,
 on the project's build folder. Each change below was judged on the routed top, which takes about three

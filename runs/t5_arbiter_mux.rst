@@ -44,10 +44,10 @@ figures are those before its repair, then after it.
 
 .. table:: Placement and global routing of the top
 
-   =============================================== ============ ============ ================= ==============
+   =============================================== ============ =========== ================= ===============
    run                                             placed wire  first       setup at global   detailed
                                                    (um)         overflow    route (ps)        route
-   =============================================== ============ ============ ================= ==============
+   =============================================== ============ =========== ================= ===============
    30-entry slice, flat mux (before)               1,054,569    209,271     -244 / -93        335 shorts
                                                                                                left
    same, seeds 2 to 5                              1,041,355 to (not run)
@@ -58,13 +58,13 @@ figures are those before its repair, then after it.
    same, placement without timing                  950,260      253,971     (stopped)
    same, net weight cap 2                          1,056,007    200,241     (stopped)
    same, broadcast region                          1,082,794    153,368     stopped at global
-                                                                            routing (GRT-0116)
+                                                                            routing, GRT-0116
    24-entry slice, die widened 33.7 um             877,841      80,668      -69 / +1.6
    30-entry LEF, 24-entry timing view              869,940      73,267      -77 / +17.0
    30-entry slice, netlist synthesized against     881,025      63,462      -56 / -18         0 violations
    the 24-entry view
    30-entry slice, kept heads (after)              737,877      65,509      -39 / +9.2        0 violations
-   =============================================== ============ ============ ================= ==============
+   =============================================== ============ =========== ================= ===============
 
 With the kept heads, placement reads -145 ps against ideal clocks before repair (-269 with the flat mux), and
 the top's registers are clocked 448 ps down the tree at SS (486 with the flat mux). The figures of the whole
