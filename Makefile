@@ -86,6 +86,10 @@ doc/layout.png: $(TOP_BUILD)/final.def scripts/picture.tcl
 runs/top_cell_groups.png: $(TOP_BUILD)/final.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py cells --def $(TOP_BUILD)/final.def --lef $(KIT_CELL_LEFS) $(TOP_FINAL_LEF) --out $@
 
+# the hold cells behind each slice output of the routed top, as a count of outputs by number of cells
+hold-cells: $(TOP_BUILD)/final.def
+	python3 scripts/hold_cells_per_pin.py --def $(TOP_BUILD)/final.def --lef $(TOP_FINAL_LEF)
+
 # hand-off views of both levels from the last routed databases, each file named after its design and corner
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?= local
@@ -128,7 +132,7 @@ handoff_sdc = $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2).lo
 	$(foreach corner,$(HANDOFF_CORNERS),SDC_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner))' \
 	SDC_SPEF_$(corner)=$(HANDOFF)/$(1)_$(corner).spef))
 
-.PHONY: handoff
+.PHONY: handoff hold-cells
 handoff: top-gds slice-gds slice-views top-final-views
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF)/sdc $(HANDOFF_LOGS)
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/mel_top.gds
