@@ -2,7 +2,7 @@ Runs rel1 and rel2: make signoff from a clean checkout
 ======================================================
 
 Run rel1 is ``make -k signoff THREADS=8 JOBS=8`` on a fresh clone of commit 61cfeb4 with an empty build folder.
-It took 68 minutes. The clone has no ``../shared``, so the sign-off's lock check reads N/A there.
+It took 68 minutes. The clone has no locked limits beside it, so the sign-off's lock check reads N/A there.
 
 .. code-block:: text
 

@@ -68,6 +68,9 @@ later in the named commit.
                 (top on provisional views)
    rel2   top   rebuilt on final views, ECO;   c89cd6b                  +11.0     0         +7.0 (FF)           0
                 sign-off lost with the machine
+   rel3   both  make signoff, clean checkout;  786a35f                  +17.1     0         +8.1 (FF) 0         0       4,677
+                OPEN on goals and tool row;
+                flat +16.9 / +8.6 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
