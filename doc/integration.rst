@@ -8,56 +8,59 @@ data-link and FEC block. The ports, formats, registers and resets are defined
 in the interface document. Sizes, budgets, clock targets, the power grid and
 the scan chains are derived in the specification.
 
-Every measured figure below names its run. The top's figures are the flow's
-reports of the layout of run t6, except power and IR drop, which come from the
-top's sign-off on the previous layout (run to6 on run t5). The release run
-rel1, a run of ``make signoff`` on a clean checkout, is to reproduce the
-figures of runs so5, t6 and f3.
+Every measured figure below names its run. The figures are of run rel3, a run
+of ``make signoff`` on a clean checkout of commit 786a35f, which built both
+levels from RTL. Power and IR drop come from the sign-off of each level in
+that run. At the top, the sign-off's IR check reads 6.65% on VDD and 7.18% on
+VSS in the command's own model, which is listed as a fault of the command
+(section Power), and the project's own check reads 11.1 mV (1.58%) on VDD and
+11.7 mV (1.67%) on VSS against 14 mV.
 
-.. list-table:: Runs behind the figures
+.. list-table:: Parts of run rel3 behind the figures
    :header-rows: 1
-   :widths: 8 8 54 30
+   :widths: 14 8 48 30
 
-   * - run
+   * - part
      - level
      - what it is
      - figures taken from it
-   * - so5
+   * - slice sign-off
      - slice
-     - sign-off run of the 30-entry slice, the layout that runs t5 and t6
-       place.
-       Not signed off: the outline goals fail (150.77 um wide and
-       24,180 um2 against 133.92 um and 21,478 um2) and so does the record
-       check. Every other check passes.
+     - sign-off of the 30-entry slice as built in the run. Not signed off:
+       the outline goals fail (150.77 um wide and 24,180 um2 against
+       133.92 um and 21,478 um2). Every other check passes. Every slice
+       figure below equals that of run so5.
      - slice outline, power, IR drop, clock arrival and port skew, and the
        slice's LEF and stitch report
-   * - t6
+   * - top flow
      - top
-     - routed top at commit 595c563 on the slice of run so5, with each slice
-       output's hold delay cell placed at the middle of the landing entries
-       that it drives, and the flow's reports of the floorplan, grid, scan
-       stitch and finish stages
-     - top outline, pins, bumps, clock balance, top scan chains
-   * - f3
+     - routed top on that slice, with the flow's reports of the floorplan,
+       grid, scan stitch and finish stages. An ECO stage between routing and
+       finish repaired the 4 setup endpoints that routing left (worst
+       −5.1 ps at SS), with 5 buffers inserted, 32 cells resized and
+       105 nets routed again.
+     - top outline, pins, placements, bumps, clock balance, top scan chains
+   * - top sign-off
+     - top
+     - sign-off of that top. Timing passes at every mode and corner (setup
+       +17.1 ps at SS, hold +8.1 ps at FF). Not signed off: the IR drop in
+       the command's model, the outline goals, and the levels check, which
+       is open because the slice is.
+     - power of the top's own cells, top IR drop in the command's model
+   * - flat timing
      - both
-     - flat timing of run t6, both netlists with extracted parasitics, at SS
-       and FF in functional and shift modes
+     - both netlists with the sign-off's extracted parasitics, at SS and FF
+       in functional and shift modes
      - margins against the slice's port budgets, skew of the port registers
-   * - to6
+   * - top IR drop
      - top
-     - sign-off run of the top on the layout of run t5 (commit d8469da), which
-       differs from run t6 only in where the hold delay cells stand. Timing
-       passes at every mode and corner (setup +16.1 ps at SS, hold +6.2 ps
-       at FF). Not signed off: four pins exceed the slew limit at SS, the
-       worst behind a delay cell 44 um from its entries, which run t6 moves,
-       the routing and levels checks fail on stale pending rows, and the IR
-       drop and the outline goals stay open.
-     - power of the top's own cells, top IR drop
+     - the project's own IR-drop check on the routed top
+     - top IR drop in the project's model
 
 Placement beside the data-link block
 ------------------------------------
 
-The block is 371.52 by 521.10 um (run t6). The notch is 160.76 by 340.61 um,
+The block is 371.52 by 521.10 um (run rel3). The notch is 160.76 by 340.61 um,
 28.3% of the bounding box, which leaves 138,844 um2 for the L. Its inner
 corner stands at (210.762, 340.605) um. The outline is wider than the goal
 stated at RTL freeze (specification, section RTL freeze and outline), because
@@ -74,10 +77,10 @@ Top pins
 --------
 
 Pins stand two tracks (0.096 um) apart within each group and reach 0.3 um
-into the die. Positions are pin centres along the edge, from run t6's
+into the die. Positions are pin centres along the edge, from run rel3's
 floorplan.
 
-.. list-table:: Top pins by edge (run t6)
+.. list-table:: Top pins by edge (run rel3)
    :header-rows: 1
    :widths: 16 7 20 57
 
@@ -137,12 +140,12 @@ edge to the north edge (specification, section Margins and channels).
 Slice pin plan
 --------------
 
-The slice is 150.768 by 160.38 um (run so5). Its signal pins are on M4,
+The slice is 150.768 by 160.38 um (run rel3). Its signal pins are on M4,
 0.24 um long, with the fabric pins 0.24 um apart and the spine pins 0.144 um
 apart. Its supply pins are M5 straps, 28 a rail. The table gives the pins of
 the slice's LEF, with y counted from the slice's south edge in orientation R0.
 
-.. list-table:: Slice pins in R0 (LEF of the slice of run so5)
+.. list-table:: Slice pins in R0 (LEF of the slice of run rel3)
    :header-rows: 1
    :widths: 10 22 68
 
@@ -193,7 +196,7 @@ outward from ``clk``, so a slice mirrored north to south keeps its control
 bits beside the clock pin. The orientations come from the top's layout
 settings.
 
-.. list-table:: Placements (run t6)
+.. list-table:: Placements (run rel3)
    :header-rows: 1
    :widths: 11 11 20 58
 
@@ -269,7 +272,7 @@ link).
 The slice has one set of budgets for all four placements, derived for the
 worst of them (specification, section Port budgets). The last two columns are
 the least margin of any placement against these budgets in the flat timing of
-run f3, late at SS and early at FF, which is where each group is tightest.
+run rel3, late at SS and early at FF, which is where each group is tightest.
 
 .. list-table:: Slice port budgets (the slice's constraints and sign-off configuration)
    :header-rows: 1
@@ -281,56 +284,56 @@ run f3, late at SS and early at FF, which is where each group is tightest.
      - early share (ps)
      - drive or load
      - ports of a placement
-     - late margin (ps), f3
-     - early margin (ps), f3
+     - late margin (ps), rel3
+     - early margin (ps), rel3
    * - fabric in
      - ``fab_req_valid``, ``fab_req_hdr``, ``fab_rsp_valid``, ``fab_rsp_hdr``
      - 560
      - 0
      - BUFx4
      - 146
-     - 16.4
-     - 15.7
+     - 15.9
+     - 15.5
    * - fabric out
      - ``fab_req_ready``, ``fab_rsp_ready``, ``fab_rx_*``
      - 560
      - 0
      - 4 fF
      - 148
-     - 33.1
-     - 30.7
+     - 33.3
+     - 31.0
    * - spine transmit
      - ``sp_tx_valid``, ``sp_tx_kind``, ``sp_tx_slots``
      - 450
      - 0
      - 4 fF
      - 470
-     - 128.9
-     - 35.8
+     - 127.8
+     - 37.6
    * - spine receive
      - ``sp_rx_valid``, ``sp_rx_flit_end``, ``sp_rx_kind``, ``sp_rx_slots``
      - 450
      - 0
      - BUFx4
      - 471
-     - 16.3
-     - 42.6
+     - 16.0
+     - 42.7
    * - verdict
      - ``sp_rx_verdict_valid``, ``sp_rx_verdict_good``
      - 450
      - 0
      - BUFx4
      - 2
-     - 73.4
-     - 76.3
+     - 69.9
+     - 76.6
    * - credit
      - ``sp_tx_credit``
      - 450
      - 0
      - BUFx4
      - 1
-     - 274.4
-     - 46.1
+     - 280.9
+     - 48.1
    * - register bus
      - ``sp_cfg_valid``, ``sp_cfg_write``, ``sp_cfg_addr``, ``sp_cfg_wdata``
        in, ``sp_cfg_ack``, ``sp_cfg_rdata`` out
@@ -338,30 +341,30 @@ run f3, late at SS and early at FF, which is where each group is tightest.
      - 0
      - BUFx4 in, 4 fF out
      - 42 in, 33 out
-     - 56.6
-     - 42.2
+     - 40.0
+     - 43.4
    * - reset
      - ``rst_n``, registered in the top
      - 450
      - 0
      - BUFx4
      - 1
-     - 136.3
-     - 57.6
+     - 146.7
+     - 57.3
    * - scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 560
      - 0
      - BUFx4 in, 4 fF out
      - 9 in, 8 out
-     - 109.6
-     - 17.1
+     - 110.3
+     - 18.2
 
 The slice keeps 941 − 30 − 560 = 351 ps of the cycle on a fabric or scan path
 and 461 ps on a spine path. Functional mode holds ``scan_en`` at 0, and
 ``sp_cfg_wdata[31:3]`` are not read, so neither is timed there. Shift mode
 keeps these budgets against its 10 ns period. None of the 5,204 slice pins
-that run f3 times misses its budget, at SS or at FF.
+that the flat timing of run rel3 times misses its budget, at SS or at FF.
 
 Clocks
 ------
@@ -389,56 +392,56 @@ own at the spine's north end and is not balanced to ``clk``.
    * - ``clk`` port to the slice clock pins, SS
      - 150 ps, all four within 10 ps
      - 171.9 to 177.6 ps, 5.7 ps apart
-     - t6, flow
+     - rel3, flow
    * - the same at FF
      -
      - 108.2 to 114.0 ps, 5.8 ps apart
-     - t6, flow
+     - rel3, flow
    * - slice clock pin to the slice's port registers, mean at SS
      - 250 ps (estimate)
      - 253.1 ps (TT 192.9 ps, FF 159.5 ps)
-     - so5, sign-off
+     - rel3, slice sign-off
    * - ``clk`` port to the top's registers, mean at SS
      - 400 ps
-     - 423.9 ps
-     - t6, flow
+     - 424.0 ps
+     - rel3, flow
    * - the same at FF
      -
-     - 266.1 ps
-     - t6, flow
+     - 266.2 ps
+     - rel3, flow
    * - mean of each slice's registers against the top's, SS
      - equal
-     - −6.1 to −3.6 ps
-     - t6, flow
+     - −6.2 to −3.7 ps
+     - rel3, flow
    * - the same at FF
      - equal
-     - +0.9 to +9.9 ps
-     - t6, flow
+     - +0.9 to +9.8 ps
+     - rel3, flow
    * - port registers inside the slice against their mean
      - at most 47.05 ps (sign-off)
      - 11.7 ps at SS, 9.1 ps at TT, 9.8 ps at FF
-     - so5, sign-off
+     - rel3, slice sign-off
    * - mean of each placement's port registers against the flat mean arrival
      - at most 10 ps (flat timing)
-     - −5.8 to −3.0 ps at SS, −5.9 to +3.8 ps at FF
-     - f3
+     - −8.0 to −1.6 ps at SS, −7.8 to +5.0 ps at FF
+     - rel3, flat timing
    * - ``clk`` rising at the top's registers, both corners, early to late
      -
      - 236.7 to 476.9 ps
-     - t6, flow
+     - rel3, flow
    * - ``ring_clk`` rising at its registers, early to late
      -
      - 48.5 to 102.1 ps
-     - t6, flow
+     - rel3, flow
 
-The slice figures of run t6 are the arrival at each slice's clock pin plus the
+The flow's slice figures are the arrival at each slice's clock pin plus the
 insertion that the slice's timing view gives at that pin (220.0 to 270.3 ps at
-SS). The skew report of run t6's finish stage counts the slice clock pins as
-sinks, so its ``clk`` figure (309.1 ps of setup skew) is not a skew between
+SS). The skew report of the finish stage counts the slice clock pins as sinks,
+so its ``clk`` figure (309.1 ps of setup skew) is not a skew between
 registers. Its ``ring_clk`` setup skew is 92.2 ps with the 30 ps of
-uncertainty. Flat timing (run f3) measures the port registers themselves, and
-it puts the four slice clock pins 5.9 ps apart at SS and 5.8 ps at FF, close
-to the flow's figures.
+uncertainty. Flat timing measures the port registers themselves, and it puts
+the four slice clock pins 5.3 ps apart at SS and 8.0 ps at FF, against the
+flow's 5.7 and 5.8 ps.
 
 Both clocks must run whenever a reset is asserted, because no register of the
 block has an asynchronous reset. A core reset also needs ``ring_clk``, since
@@ -524,7 +527,7 @@ slices present M5 supply straps, and the top's grid runs on M8 and M9 with via
 stacks down to them. The block's IR-drop limit counts from the bumps inward,
 so the drop in the package and the bumps themselves comes on top of it.
 
-.. list-table:: Bump array (run t6, grid stage)
+.. list-table:: Bump array (run rel3, grid stage)
    :header-rows: 1
    :widths: 25 75
 
@@ -544,7 +547,7 @@ so the drop in the package and the bumps themselves comes on top of it.
    * - feed points
      - six a bump, three along each of the two straps of its rail under the
        pad: 258 on VDD and 252 on VSS. The top's sign-off configuration holds
-       exactly the list that run t6's grid stage writes.
+       exactly the list that run rel3's grid stage writes.
 
 .. list-table:: Power and current per rail at TT (0.7 V)
    :header-rows: 1
@@ -555,22 +558,22 @@ so the drop in the package and the bumps themselves comes on top of it.
      - run
    * - one slice on the workload
      - 70.17 mW, 100.2 mA, of which the eight SRAMs 58.80 mW (estimate)
-     - so5, sign-off
+     - rel3, slice sign-off
    * - four slices
      - 280.7 mW, 401 mA
-     - so5
+     - rel3
    * - the top's own cells
-     - 8.83 mW, 12.6 mA
-     - to6, sign-off
+     - 8.67 mW, 12.4 mA
+     - rel3, top sign-off
    * - whole block
-     - 289.5 mW, 413.6 mA
-     - to6, sign-off
+     - 289.3 mW, 413.3 mA
+     - rel3, top sign-off
    * - mean current of a bump, slices alone
      - 9.3 mA a VDD bump, 9.5 mA a VSS bump
-     - so5 and t6
+     - rel3
    * - mean current of a bump, whole block
      - 9.6 mA a VDD bump, 9.8 mA a VSS bump
-     - to6 and t6
+     - rel3
 
 The SRAMs have only a typical placeholder view (section Memories), so the
 power and every IR figure through it are estimates.
@@ -588,27 +591,40 @@ power and every IR figure through it are estimates.
      - 1%
      - 7 mV
      - 0.81% VDD (5.66 mV), 0.76% VSS (5.30 mV)
-     - so5, sign-off
+     - rel3, slice sign-off
+   * - top
+     - 2%
+     - 14 mV
+     - 1.58% VDD (11.1 mV), 1.67% VSS (11.7 mV) in the project's check
+     - rel3, own check
    * - top
      - 2%
      - 14 mV
      - 6.65% VDD (46.6 mV), 7.18% VSS (50.3 mV) in the sign-off
        command's model, open
-     - to6, sign-off
+     - rel3, top sign-off
    * - whole
      - 3%
      - 21 mV
-     - the sum of the two, since the drops are in series
-     - 
+     - the sum of the slice's drop and the top's, since the two are in
+       series. With the project's top figures it is 16.8 mV on VDD and
+       17.0 mV on VSS (2.4%).
+     - rel3
 
 The slice and top limits are those of the locked limits, and the whole
 block's is the specification's (section Power). The sign-off command draws
 each slice's whole current at the middle of each of its M5 supply straps, so
-the top's worst points in run to6 are the middles of ``u_slice0`` (VDD) and
-``u_slice3`` (VSS), and the check stays open on that model. The project's own
-IR-drop check reads the sign-off's power per instance, whose names follow the
-layout, so it has not run on the top of the 30-entry slice. Its last figures,
-of the 24-entry top, are in the record of run ir3.
+the top's worst points in its model are the middles of ``u_slice0`` (VDD) and
+``u_slice3`` (VSS). Its check stays open on that model, which the project
+lists as a fault of the command.
+
+The project's own check (``make top-ir``) stands in for it. The check solves
+the routed top's grid from the same feed points. Each slice draws the power
+of the slice's sign-off at the node that joins its supply pins, and each of
+the top's cells draws its power in the top's sign-off. The worst VDD point is
+the clock gate ``u_tx_arb.u_data_gate`` near the notch's inner corner, and the
+worst VSS point is ``u_slice3``. The supply pins of the slices see at most
+9.0 mV on VDD and 11.7 mV on VSS.
 
 Scan and test
 -------------
@@ -632,17 +648,17 @@ timing at speed is the chip's to close.
      - ``scan_in[8k+7:8k]``
      - 2,465 (chains 0, 2 and 5) or 2,466 (chains 1, 3, 4, 6 and 7), 19,725
        in all
-     - so5, stitch report
+     - rel3, stitch report
    * - top, ``clk``
      - 3
      - ``scan_in[34:32]``
      - 2,423, 2,423 and 2,424
-     - t6, stitch report
+     - rel3, stitch report
    * - top, ``ring_clk``
      - 1
      - ``scan_in[35]``
      - 188
-     - t6, stitch report
+     - rel3, stitch report
 
 Each chain is in one clock domain, so none needs a lockup latch. ASAP7's scan
 flop has only an inverting output, so a chain of L flops inverts L times, and
@@ -718,8 +734,14 @@ layout than the one handed off, because its SPEF files come from that run.
 A plain timer finds no clock path through a clock gate whose test enable is
 held at 1, so the shift-mode SDC files leave ``scan_en`` free instead of
 holding it there. It is bounded like a strap, to one period of ``clk`` (10 ns)
-with no hold check, and every register is clocked. Read alone at SS, TT and
-FF, the shift-mode SDC files of both levels leave no endpoint unclocked.
+with no hold check, and every register is clocked. In run rel3 every SDC file
+of both levels passes when read alone at SS, TT and FF, and the shift-mode
+files leave no endpoint unclocked.
+
+The views are those of run rel3, 22 files that the manifest records at commit
+786a35f. The manifest gives the run as ``local``, except for the SPEF files,
+which name the sign-off run of their level. It marks every file dirty,
+because two pictures were written into the checkout before the hand-off ran.
 
 Sign-off status
 ---------------
