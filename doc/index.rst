@@ -9,6 +9,7 @@ Melaleuca-TLP documents
    models
    design_review
    integration
+   release_notes
 
 - :doc:`interface`: the ports, formats, registers and resets of the top and
   the slice, binding for the design and its testbench.
@@ -20,3 +21,5 @@ Melaleuca-TLP documents
   fixes and the runs that cover them.
 - :doc:`integration`: what the block needs from the chip, and the views it
   hands over.
+- :doc:`release_notes`: what release 1.0 holds, which runs made it, and what
+  stays open.

@@ -738,10 +738,11 @@ with no hold check, and every register is clocked. In run rel3 every SDC file
 of both levels passes when read alone at SS, TT and FF, and the shift-mode
 files leave no endpoint unclocked.
 
-The views are those of run rel3, 22 files that the manifest records at commit
-786a35f. The manifest gives the run as ``local``, except for the SPEF files,
-which name the sign-off run of their level. It marks every file dirty,
-because two pictures were written into the checkout before the hand-off ran.
+The views of release 1.0 are those of run rel4, a clean checkout of commit
+4e74db0: 22 files, each recorded in the manifest with its checksum, the run
+and the commit, none of them from a modified checkout. Their layouts are
+those of run rel3, DEF for DEF. The two GDS files and the SPEF files differ
+from rel3's only in the dates that their headers carry.
 
 Sign-off status
 ---------------

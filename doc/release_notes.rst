@@ -1,0 +1,77 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Melaleuca-TLP is commit 4e74db0. It contains the RTL of the slice and the top, the testbench,
+the constraints of both levels in the functional and shift modes, the layout flow of both levels with the
+top's ECO stage, and the hand-off that ``make handoff`` writes: the assembled top GDS with the slice merged at
+its four placements, the slice's GDS, LEF abstracts and netlists of both levels, Liberty and SPEF of both
+levels at SS, TT and FF, and standalone SDC of both levels in both modes, under a manifest of checksums.
+
+The release is not signed off. The sign-off command gives SIGNOFF OPEN at both levels, and the release bars
+of ``signoff run --release`` fail at both levels on the items below.
+
+Clean-checkout runs
+-------------------
+
+.. table:: Runs of the release
+
+   ====== ============================================================ ===================================
+   run    what                                                         verdict
+   ====== ============================================================ ===================================
+   rel3   ``make -k signoff`` on a clean checkout of 786a35f, whose    slice OPEN (27 passed), top OPEN
+          design and flow files equal those of 4e74db0                 (26 passed), own checks PASS
+   rel4   ``make -k signoff HANDOFF_RUN=rel4`` on a clean checkout of  see below
+          4e74db0, the release commit
+   rel5   ``signoff run signoff/NAME.toml --release`` at both levels   see below
+          on the databases of rel3, at commit 4e74db0
+   ====== ============================================================ ===================================
+
+Closed
+------
+
+* Setup and hold at every mode and corner at both levels, in the sign-off and in flat timing across both
+  levels, with the one set of slice port budgets met at all four placements.
+* The bench's latency and throughput targets, mutants and coverage at both levels.
+* DRC, LVS (by the command's trace; the kit has no LVS deck), routing, grid, electrical and clock checks.
+* The slice's IR drop (0.81% against 1%) and the top's IR drop in the project's own analysis (1.58% VDD,
+  1.67% VSS against 2%).
+* Scan shift through every chain, four-state outputs after reset, SLVT share, floorplan rules, the property
+  check of the sender's half-flit bound, and the standalone reading of every handed-off SDC.
+
+Open
+----
+
+.. table:: Items that stay open in release 1.0
+
+   ====================== ====================================== ===========================================
+   item                   best figure (run rel3)                 what limits it
+   ====================== ====================================== ===========================================
+   slice outline goal     150.77 x 160.38 um, 24,180 um2         the receive store grew from 24 to 30
+                          against 133.92 um and 21,478 um2       entries after RTL freeze to hold the
+                                                                 interface's arrival bound, and the
+                                                                 specification's 52% starting utilization
+                                                                 then sets the slice's area
+   top outline goal       371.52 x 521.10 um, 193,599 um2        follows from the slice's width
+                          against 337.824 um and 176,040 um2
+   top IR drop in the     6.65% VDD, 7.18% VSS against 2%        a fault of the command, which draws each
+   command's model                                               slice's whole current at the middles of its
+                                                                 M5 supply straps; unchanged with version
+                                                                 1.6d in runs to6 and rel3
+   top ``levels``         open while the slice is open           the slice's outline goal
+   hold cells at slice    2,044 outputs with one cell, 25 with   the need reaches 53.2 ps at FF, past the
+   outputs                two to four, against one a pin         largest delay cell's 38 ps; tried with
+                                                                 an earlier landing clock (run t3), delay
+                                                                 cells at the pins (t4) and at the loads
+                                                                 (t6)
+   slice cell count       48,201 synthesized against the         the receive store's registers; no number
+                          plan's ceiling of 48,000               of ways brings the slice near the estimate
+                                                                 (runs s1 and s2)
+   surviving mutants      one control mutant at each level and   each argued unobservable at the interface
+                          one top mutant                         (run m1), with no formal proof
+   ====================== ====================================== ===========================================
+
+Every figure through the SRAMs, power and IR drop included, is an estimate, because the SRAMs have only a
+typical, placeholder view.
