@@ -23,10 +23,13 @@ Clean-checkout runs
    ====== ============================================================ ===================================
    rel3   ``make -k signoff`` on a clean checkout of 786a35f, whose    slice OPEN (27 passed), top OPEN
           design and flow files equal those of 4e74db0                 (26 passed), own checks PASS
-   rel4   ``make -k signoff HANDOFF_RUN=rel4`` on a clean checkout of  see below
-          4e74db0, the release commit
-   rel5   ``signoff run signoff/NAME.toml --release`` at both levels   see below
-          on the databases of rel3, at commit 4e74db0
+   rel4   ``make -k signoff HANDOFF_RUN=rel4`` on a clean checkout of  the same verdicts and figures as
+          4e74db0, the release commit                                  rel3, the same layouts, a clean
+                                                                       manifest of 22 views
+   rel5   ``signoff run signoff/NAME.toml --release`` at both levels   slice FAIL on goals alone (28
+          on the databases of rel3, at commit 4e74db0                  passed); top FAIL on ir, with
+                                                                       drc, goals, levels and record
+                                                                       not reported when read
    ====== ============================================================ ===================================
 
 Closed

@@ -71,6 +71,12 @@ later in the named commit.
    rel3   both  make signoff, clean checkout;  786a35f                  +17.1     0         +8.1 (FF) 0         0       4,677
                 OPEN on goals and tool row;
                 flat +16.9 / +8.6 ps
+   rel4   both  make signoff, clean checkout   4e74db0                  +17.1     0         +8.1 (FF) 0         0       4,677
+                of release 1.0; same as rel3
+   rel5   both  release bars on rel3's         4e74db0
+                databases; slice fails on
+                goals, top on ir (drc, goals,
+                levels, record not reported)
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -94,3 +100,4 @@ Run ci6, the same on 0f25592 with the bench of run m1, passed in 12 minutes.
 Run ci7, the same on 9c5c9dd with the 30-entry store and its bench, passed in 11.5 minutes.
 Run ci8, the same on c89cd6b, passed in 12 minutes.
 Run ci9, the same on 786a35f, passed in 16 minutes beside run rel3.
+Run ci10, the same on 4e74db0, the release commit, passed in 14 minutes.
