@@ -27,9 +27,8 @@ Clean-checkout runs
           4e74db0, the release commit                                  rel3, the same layouts, a clean
                                                                        manifest of 22 views
    rel5   ``signoff run signoff/NAME.toml --release`` at both levels   slice FAIL on goals alone (28
-          on the databases of rel3, at commit 4e74db0                  passed); top FAIL on ir, with
-                                                                       drc, goals, levels and record
-                                                                       not reported when read
+          on the databases of rel3, at commit 4e74db0                  passed); top FAIL on ir, levels
+                                                                       and goals (27 passed)
    ====== ============================================================ ===================================
 
 Closed

@@ -47,17 +47,16 @@ checkout of 4e74db0 beside the locked limits, so that ``lock`` is compared there
            fail die_area_um2: 24180 (at most 21478) [open: the receive store grew from 24 to 30 entries ...]
            fail die_width_um: 150.77 (at most 133.92) [open: ...]
    SIGNOFF FAIL slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
-   top: 26 checks passed and ir failed, as below, when the run had to be read; drc, levels, goals and record
-   had not yet reported
    FAIL  ir           0 of 2 items passed, 3156 s
            fail drop/VDD: 6.6544 % (at most 2), 46.6 mV at u_slice0 (286.458, 430.926) [open: tool: ...]
            fail drop/VSS: 7.1823 % (at most 2), 50.3 mV at u_slice3 (84.87, 90.222) [open: tool: ...]
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        5 of 7 items passed, 0 s
+   SIGNOFF FAIL top (not signed off): 27 passed; failed: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
-Under the release bars an open item fails. The slice fails on exactly the item that ``signoff/pending`` lists
-for it. The top's run, slowed by the runs beside it, had not ended when this record was written: its DRC check
-was still running, and its ``goals``, ``levels`` and ``record`` items had not reported, so the top's release
-verdict is not recorded here. Its ``ir`` already fails on the listed tool row, so the top cannot pass the
-release bars. The excerpts are in ``runs/excerpts/slice_release_rel5.txt`` and ``top_release_rel5.txt``.
+Under the release bars an open item fails, so both levels fail on exactly the items that ``signoff/pending``
+lists: the slice on its outline goals, and the top on its outline goals, the IR tool row and ``levels``, which
+follows the slice. Every other check of both levels passed, DRC and the record among them. The excerpts are in ``runs/excerpts/slice_release_rel5.txt`` and ``top_release_rel5.txt``.
 
 Not done
 --------

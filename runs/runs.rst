@@ -75,8 +75,8 @@ later in the named commit.
                 of release 1.0; same as rel3
    rel5   both  release bars on rel3's         4e74db0
                 databases; slice fails on
-                goals, top on ir (drc, goals,
-                levels, record not reported)
+                goals, top on ir, levels and
+                goals
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
