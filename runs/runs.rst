@@ -101,3 +101,4 @@ Run ci7, the same on 9c5c9dd with the 30-entry store and its bench, passed in 11
 Run ci8, the same on c89cd6b, passed in 12 minutes.
 Run ci9, the same on 786a35f, passed in 16 minutes beside run rel3.
 Run ci10, the same on 4e74db0, the release commit, passed in 14 minutes.
+Run ci11, the same on fe9d94f, the last commit of the release records, passed in 12 minutes.
