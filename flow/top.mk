@@ -32,7 +32,7 @@ TOP_VIEW_LIBS_tt = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
 TOP_VIEW_LIBS_ff = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
 
 TOP_COMMON = $(wildcard $(FLOW_COMMON)/*.tcl)
-TOP_SETTINGS = flow/top/settings.tcl
+TOP_SETTINGS = flow/top/settings.tcl flow/top/power_grid.tcl
 TOP_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB)
 
 .PRECIOUS: $(TOP_BUILD)/%.key $(TOP_BUILD)/timing_%.key $(TOP_VIEWS)/%.key

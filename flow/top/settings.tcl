@@ -26,14 +26,24 @@ set top_corner_gap 1.0
 # grid
 # signals stop at M7, as the make include's layer range says, and the mesh takes M8 and M9
 set top_grid_layers {M8 M9}
-set top_strap_width 1.6
+set top_strap_width 2.0
 set top_rail_strap_width 0.12
-set top_strap_pitch 8.0
+set top_strap_pitch 6.0
 set top_m9_offset 2.0
 set top_m8_offset 2.0
 set top_bump_pitch 40.0
 set top_bump_size 16.0
 set top_bump_margin 2.0
+
+# slices' middle rows
+set top_slice_middle_width 0.544
+set top_slice_middle_gap 0.072
+set top_slice_middle_pairs 2
+set top_slice_riser_width 0.544
+set top_slice_riser_spacing 0.608
+set top_slice_riser_pitch 5.4
+set top_slice_riser_offsets {3.492 5.796}
+set top_slice_stack_rows 0
 
 # placement
 set top_density 0.55
