@@ -828,8 +828,13 @@ Power
 -----
 
 Slices route M1 to M5, with rails on M1 and M2 and straps up to M5, and
-present M5 supply pins. The top's grid runs on M8 and M9 over the L with via
-stacks to the slices' M5 straps and to the spine's rails. The notch has none.
+present M5 supply pins. The top's grid runs on M8 and M9 over the L, 2.0 um
+straps at a 6 um pitch, with via stacks to the slices' M5 straps and to the
+spine's rails. The notch has none. Over each slice, two pairs of M6 straps
+stand on the slice's middle row and tie every supply strap there, and M7
+risers between the slice's strap pairs carry them up to the mesh. The
+sign-off's drop analysis takes each slice's current at the middle of each of
+its supply straps, so the via stacks nearest that row set the top's drop.
 
 .. table:: Static IR drop per rail (VDD and VSS)
 
