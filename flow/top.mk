@@ -32,7 +32,8 @@ TOP_VIEW_LIBS_tt = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
 TOP_VIEW_LIBS_ff = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
 
 TOP_COMMON = $(wildcard $(FLOW_COMMON)/*.tcl)
-TOP_SETTINGS = flow/top/settings.tcl flow/top/power_grid.tcl
+TOP_SETTINGS = flow/top/settings.tcl
+TOP_GRID = flow/top/power_grid.tcl
 TOP_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB)
 
 .PRECIOUS: $(TOP_BUILD)/%.key $(TOP_BUILD)/timing_%.key $(TOP_VIEWS)/%.key
@@ -78,7 +79,7 @@ TOP_INPUT_7_place = 6_scan_stitch.odb
 
 define top_stage
 $(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_SLICE_LEF) FORCE
-	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_SETTINGS) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(KIT_SLOW_LIBS) $(KIT_DONT_USE) $(TOP_SIGNAL_LAYERS))
+	$$(call content_key,$$< flow/top/$(TOP_SCRIPT_$(1)).tcl $(TOP_SETTINGS) $(TOP_GRID) $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(KIT_SLOW_LIBS) $(KIT_DONT_USE) $(TOP_SIGNAL_LAYERS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	@mkdir -p $(TOP_REPORTS)
