@@ -77,6 +77,11 @@ later in the named commit.
                 databases; slice fails on
                 goals, top on ir, levels and
                 goals
+   ir4    top   grid trials on rel3's routed   tree before a73e84e
+                top, sign-off power and ir;
+                6.65% to 1.54%
+   to7    top   routed on the new grid, GDS;   tree before 1cbf03c      +10.8     0         +7.6 (FF) 0         0
+                sign-off ir PASS 1.55%
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -102,3 +107,7 @@ Run ci8, the same on c89cd6b, passed in 12 minutes.
 Run ci9, the same on 786a35f, passed in 16 minutes beside run rel3.
 Run ci10, the same on 4e74db0, the release commit, passed in 14 minutes.
 Run ci11, the same on fe9d94f, the last commit of the release records, passed in 12 minutes.
+Run ci12, the same on a73e84e, failed after 13 minutes in the floorplan check: the make include passed two
+settings files where the check takes one, so the shell ran the second as a program. An earlier start of ci12
+was stopped while the runs beside it had used up the memory. Commit 3a1c02c mends the include, and run ci13,
+the same on 3a1c02c, passed in 14 minutes.
