@@ -618,6 +618,10 @@ the top's worst points in its model are the middles of ``u_slice0`` (VDD) and
 ``u_slice3`` (VSS). Its check stays open on that model, which the project
 lists as a fault of the command.
 
+After release 1.0 the top's grid was rebuilt for that model, with M6 straps at each slice's middle row and a
+denser mesh, and the command's check then passes (runs to7 and rel6, specification section Power). This
+section describes the grid of the release.
+
 The project's own check (``make top-ir``) stands in for it. The check solves
 the routed top's grid from the same feed points. Each slice draws the power
 of the slice's sign-off at the node that joins its supply pins, and each of

@@ -82,6 +82,9 @@ later in the named commit.
                 6.65% to 1.54%
    to7    top   routed on the new grid, GDS;   tree before 1cbf03c      +10.8     0         +7.6 (FF) 0         0
                 sign-off ir PASS 1.55%
+   rel6   both  make signoff, clean checkout;  a73e84e                  +2.1      0         +8.2 (FF) 0         926     4,527
+                top ir PASS, drc and record
+                FAIL, flat budget miss 7.0 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
