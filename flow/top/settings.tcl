@@ -43,7 +43,7 @@ set top_slice_riser_width 0.544
 set top_slice_riser_spacing 0.608
 set top_slice_riser_pitch 5.4
 set top_slice_riser_offsets {3.492 5.796}
-set top_slice_stack_rows 0
+set top_slice_stack_rows 4
 
 # placement
 set top_density 0.55
