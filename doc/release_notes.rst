@@ -1,6 +1,19 @@
 Release notes
 =============
 
+After release 1.0
+-----------------
+
+The top's power grid was rebuilt for the sign-off command's drop model, which takes each slice's current at
+the middle of each of its supply straps. Two pairs of M6 straps tie every slice strap at the slice's middle
+row, M7 risers inside the slice carry them to the mesh, and the M8 and M9 mesh is 2.0 um straps at a 6 um
+pitch (runs ir4 and to7). The command's ``ir`` passes on a clean checkout (run rel6, 1.55% VDD and 1.54% VSS
+against 2%), and the project's own analysis reads 0.75% and 0.95%. Run rel6 also failed the top's ``drc`` on
+the via stacks to the slices, its ``record`` on the changed cell area, and the flat budget of one input of
+``u_slice3`` by 7.0 ps. With four cut rows on those stacks the top's sign-off reads SIGNOFF OPEN on
+``levels`` and ``goals`` alone, and flat timing passes (run to8, commit 16c3a1e, top only). These changes are
+not released.
+
 Release 1.0
 -----------
 

@@ -103,3 +103,34 @@ groups were not read; run rel6 judges the same flow on a clean checkout.
 
 The project's own drop check (``make top-ir``) is kept. It solves the same grid with each slice's current
 spread over its straps, as the router's own analysis spreads it, which the command does not show.
+
+Run to8
+-------
+
+Run rel6 failed the top's ``drc`` on the stacks to the slices: without a row limit, each stack's M6 and M7
+landings ran the M8 strap's whole 2.0 um, past the kit's 640 nm and the V7 enclosure of its four-row arrays
+(``runs/rel6_make_signoff.rst``). Run to8 keeps four rows on those stacks (``top_slice_stack_rows``), as on the
+top's own, and is ``make top-gds`` from the floorplan (tree before the commit that sets it), then
+``signoff run signoff/top.toml --record`` and ``make flat-timing`` on its layout. The sign-off reads SIGNOFF
+OPEN, with 27 checks passed and only ``levels`` and ``goals`` open (``runs/excerpts/top_signoff_to8.txt``).
+
+.. table:: Run to8 against rel6
+
+   =============================================== ================ ================
+   figure                                          rel6             to8
+   =============================================== ================ ================
+   sign-off ``ir``, VDD and VSS                    1.55%, 1.54%     1.47%, 1.46%
+   sign-off ``drc``                                FAIL (1,156)     PASS
+   sign-off setup at SS, hold at FF                +2.1, +8.2 ps    +13.3, +8.4 ps
+   setup at SS, flow's final report                +10.8 ps         +12.4 ps
+   hold at FF, flow's final report                 +7.6 ps          +7.5 ps
+   flat setup, func SS                             +6.5 ps          +30.7 ps
+   flat hold, func FF                              +8.9 ps          +8.8 ps
+   least late budget margin at a slice port        -7.0 ps          +8.9 ps
+   padded slice outputs with two to six hold cells 32               58
+   =============================================== ================ ================
+
+Flat timing passes in both modes at SS and FF, with the port registers of each placement within 5.8 ps of the
+mean arrival. The hold cells behind the slices' outputs moved with the placement: 58 outputs now carry two to
+six, against 25 in rel3 (``signoff/pending``, ``top_cells``). Run to8 is not a clean-checkout run; the next
+``make signoff`` on a clean checkout judges this commit as a whole.

@@ -82,9 +82,12 @@ later in the named commit.
                 6.65% to 1.54%
    to7    top   routed on the new grid, GDS;   tree before 1cbf03c      +10.8     0         +7.6 (FF) 0         0
                 sign-off ir PASS 1.55%
-   rel6   both  make signoff, clean checkout;  a73e84e                  +2.1      0         +8.2 (FF) 0         926     4,527
+   rel6   both  make signoff, clean checkout;  a73e84e                  +2.1      0         +8.2 (FF) 0         1,156   4,527
                 top ir PASS, drc and record
                 FAIL, flat budget miss 7.0 ps
+   to8    top   routed, stacks of four rows;   tree before 16c3a1e      +12.4     0         +7.5 (FF) 0
+                sign-off --record, ir 1.47%,
+                flat timing PASS
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in

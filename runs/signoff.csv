@@ -21,16 +21,16 @@ top,bench_rx_hf_per_kcycle,1000
 top,bench_slice_hdr_per_kcycle,1000
 top,bench_tx_hf_per_kcycle,1000
 top,bench_tx_latency_max_cycles,6
-top,cell_area_um2,4655.53
+top,cell_area_um2,4621.95
 top,core_area_um2,191676
 top,die_area_um2,193599
 top,excepted_endpoints,680
 top,exceptions,11
-top,hold_slack_ns,0.006198
+top,hold_slack_ns,0.008395
 top,max_delays_ns,4.941
 top,period_ns,0.941
-top,power_mw,289.496
-top,setup_slack_ns,0.016052
+top,power_mw,289.093
+top,setup_slack_ns,0.013349
 top,synth_cells,14590
 top,timed_endpoints,37342
-top,wire_length_um,885867
+top,wire_length_um,877889
