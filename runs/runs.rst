@@ -117,3 +117,4 @@ Run ci12, the same on a73e84e, failed after 13 minutes in the floorplan check: t
 settings files where the check takes one, so the shell ran the second as a program. An earlier start of ci12
 was stopped while the runs beside it had used up the memory. Commit 3a1c02c mends the include, and run ci13,
 the same on 3a1c02c, passed in 14 minutes.
+Run ci14, the same on 2dbcbc3 with the four-row stacks, passed in 14 minutes.
