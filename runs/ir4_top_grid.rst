@@ -134,3 +134,7 @@ Flat timing passes in both modes at SS and FF, with the port registers of each p
 mean arrival. The hold cells behind the slices' outputs moved with the placement: 58 outputs now carry two to
 six, against 25 in rel3 (``signoff/pending``, ``top_cells``). Run to8 is not a clean-checkout run; the next
 ``make signoff`` on a clean checkout judges this commit as a whole.
+
+``to8_layout.png`` beside this file is run to8's routed top, drawn by the picture script that makes the
+README's picture (``scripts/picture.tcl``). The M8 and M9 mesh now covers two thirds of the die, so it hides
+the cells and the slices' outlines that the README's picture of release 1.0 shows.
