@@ -88,6 +88,9 @@ later in the named commit.
    to8    top   routed, stacks of four rows;   tree before 16c3a1e      +12.4     0         +7.5 (FF) 0
                 sign-off --record, ir 1.47%,
                 flat timing PASS
+   rel7   both  make signoff, clean checkout;  14ad7e5                  +13.3     0         +8.4 (FF) 0         0       4,622
+                OPEN on goals and levels;
+                flat +30.7 / +8.8 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
