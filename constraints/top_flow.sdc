@@ -13,11 +13,16 @@ set slice_outer_budget 560
 
 # behind the tree the budgets count from the reference register's late arrival for setup and its early arrival
 # for hold, while a check with a reference pin launches late and captures early; under the 5% derate the two
-# arrivals stand about 60 ps apart at SS and 39 ps at FF on the routed top, which is given back here, a little
-# short of the whole at FF
+# arrivals stand about 60 ps apart at SS and 39 ps at FF on the routed top, which is given back here. The
+# setup share gets the whole SS gap. The hold share gets a little short of the gap of the corner that the
+# layout stages time in this reading (flow_corner, ss or ff), and of the FF gap where no corner is named
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set derate_gap_late 60
-    set derate_gap_early 35
+    if {[info exists ::flow_corner] && $::flow_corner eq "ss"} {
+        set derate_gap_early 55
+    } else {
+        set derate_gap_early 35
+    }
 } else {
     set derate_gap_late 0
     set derate_gap_early 0

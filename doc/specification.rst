@@ -787,8 +787,19 @@ repeaters. Behind the clock tree a check that counts from a reference
 register launches on its late arrival and captures on its early one, while
 the budgets count from the late arrival for setup and the early one for hold.
 Under the 5% derate the two stand about 60 ps apart at SS and 39 ps at FF on
-the routed top, so the top's flow gives back 60 ps of the setup share and
-35 ps of the hold share.
+the routed top, so the top's flow gives back 60 ps of the setup share, and of
+the hold share 55 ps at SS and 35 ps at FF, a little short of each corner's
+gap. The layout stages time each corner in a mode of its own so that the two
+hold shares can differ. With one mode and the FF share at both corners, SS was
+judged 25 ps short of its budget, and its need of up to 52 ps at the spine
+outputs took two or more hold cells at many of them (run h1).
+
+Each transmit output of a slice (``sp_tx_*``) that misses hold at the top
+gets one of the kit's delay cells, chosen by its need at SS and at FF against
+that cell's delay at each corner and aimed 4 ps past the routing stage's hold
+margin. A later stage that finds the pin short replaces the cell and any hold
+buffers around it by one larger cell, and hold repair leaves the transmit
+outputs' nets alone, so that each carries one hold cell at most.
 
 Clocking
 --------

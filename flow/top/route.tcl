@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/pins.tcl
 source $::env(FLOW_COMMON)/top_design.tcl
 source flow/top/corners.tcl
 source flow/top/balance.tcl
+source flow/top/hold.tcl
 
 open_top_built_stage
 
@@ -27,9 +28,15 @@ balance_slices
 repair_design
 repair_timing -setup -setup_margin 15
 size_slices
+# the slice outputs' delay cells grow where the global routes leave them short, rather than take a buffer behind
+estimate_parasitics -global_routing
+pad_slice_outputs 12
 # hold is repaired 8 ps past 0: flat timing counts the input budgets from the mean of every register, which
 # the slices pull a few ps earlier than the top's own registers once the wires are extracted
+set transmit_nets [transmit_hold_nets]
+set_dont_touch $transmit_nets
 repair_timing -hold -hold_margin 8
+unset_dont_touch $transmit_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]
 estimate_parasitics -global_routing
@@ -90,7 +97,11 @@ detailed_route -output_drc [stage_report route_drc.rpt] -bottom_routing_layer M2
 
 # repair on extracted wires
 # the layout tool's own step, from its settings file, with a fresh count of the router's violations
+# the repair on extracted wires leaves the transmit outputs' nets alone, since each has its one delay cell
+set transmit_nets [transmit_hold_nets]
+set_dont_touch $transmit_nets
 repair_after_route [stage_report route_drc_repaired.rpt]
+unset_dont_touch $transmit_nets
 check_antennas -report_file [stage_report antenna.rpt]
 
 save_stage
