@@ -11,8 +11,17 @@ pitch (runs ir4 and to7). The command's ``ir`` passes on a clean checkout (run r
 against 2%), and the project's own analysis reads 0.75% and 0.95%. Run rel6 also failed the top's ``drc`` on
 the via stacks to the slices, its ``record`` on the changed cell area, and the flat budget of one input of
 ``u_slice3`` by 7.0 ps. With four cut rows on those stacks the top's sign-off reads SIGNOFF OPEN on
-``levels`` and ``goals`` alone, and flat timing passes (run to8, commit 16c3a1e, top only). These changes are
-not released.
+``levels`` and ``goals`` alone, and flat timing passes (run to8, commit 16c3a1e, top only). Run rel7, ``make
+signoff`` on a clean checkout of 14ad7e5 (the design of 16c3a1e), confirms it at both levels: SIGNOFF OPEN on
+the outline goals and the top's ``levels`` alone, every own check passing.
+
+The top's hold structure was then mended at its cause (run h1, commit e995322). The flow constraints gave the
+SS corner the hold share that fits FF, so the top padded every transmit output of the slices for a need up to
+25 ps larger than the budgets ask. Each corner now has a timing mode of its own, each transmit output gets one
+delay cell chosen at both corners, and no slice output carries more than one hold cell (1,135 fewer hold cells
+than rel7). On that layout flat hold at FF reads +5.1 ps, against +8.8 ps in rel7.
+
+These changes are not released.
 
 Release 1.0
 -----------

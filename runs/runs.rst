@@ -91,6 +91,12 @@ later in the named commit.
    rel7   both  make signoff, clean checkout;  14ad7e5                  +13.3     0         +8.4 (FF) 0         0       4,622
                 OPEN on goals and levels;
                 flat +30.7 / +8.8 ps
+   h1g    top   routed, a mode for each        tree before e995322      +15.8     0         +5.4      0         0
+                corner, one hold cell a pin;
+                flat FAIL (tree built from FF)
+   h1k    top   routed, SS read first,         tree of e995322,         +24.9     0         +8.5      0         0
+                transmit nets kept out of      comments aside
+                hold repair; flat PASS
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -121,3 +127,8 @@ settings files where the check takes one, so the shell ran the second as a progr
 was stopped while the runs beside it had used up the memory. Commit 3a1c02c mends the include, and run ci13,
 the same on 3a1c02c, passed in 14 minutes.
 Run ci14, the same on 2dbcbc3 with the four-row stacks, passed in 14 minutes.
+Runs h1a to h1k are the trials of ``runs/h1_top_hold_corners.rst``, each ``make top-gds`` from the floorplan on
+the slice of rel3 in a working tree; the table keeps the two that decided something.
+Run rel8, ``make -k signoff`` on a clean clone of e995322, was started beside the sign-off of h1k; the kernel's
+out-of-memory killer stopped that sign-off after 23 minutes, and rel8 was stopped in the slice's sign-off,
+unfinished, as it could not end within the session. It has no verdict.
