@@ -149,4 +149,8 @@ The sign-off of h1k (``signoff run signoff/top.toml -j 8 --record``) was started
 ``make signoff`` on a clean checkout of e995322. After 23 minutes, with 10 of its checks passed, the kernel's
 out-of-memory killer stopped it (10.3 GB resident) while rel8 ran the slice's layout and sign-off beside it,
 and rel8 was then stopped as well, in the slice's sign-off, since it could not end within the session. The
-sign-off of h1k was started again alone.
+sign-off of h1k was started again alone, at 12:19, and was still running its ``drc`` when this record was
+written: by then 25 of its checks had passed and none had failed, ``ir``, ``routing``, ``lvs``, ``clocks`` and
+``power`` among them. Its timing reports read +12.1 ps of setup at SS (+13.3 ps in rel7) and +4.9 ps of hold
+at FF (+8.4 ps in rel7), the least hold on ``scan_in[25]`` into ``u_slice3``, the path that flat timing reads
+at +5.1 ps. Its verdict and recorded figures are not in this commit.

@@ -132,3 +132,5 @@ the slice of rel3 in a working tree; the table keeps the two that decided someth
 Run rel8, ``make -k signoff`` on a clean clone of e995322, was started beside the sign-off of h1k; the kernel's
 out-of-memory killer stopped that sign-off after 23 minutes, and rel8 was stopped in the slice's sign-off,
 unfinished, as it could not end within the session. It has no verdict.
+Run ci15, ``.ci/run`` on a clean clone of ea38043 with an empty HOME, passed in 19 minutes beside the sign-off
+of h1k.
