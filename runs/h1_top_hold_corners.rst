@@ -153,4 +153,6 @@ sign-off of h1k was started again alone, at 12:19, and was still running its ``d
 written: by then 25 of its checks had passed and none had failed, ``ir``, ``routing``, ``lvs``, ``clocks`` and
 ``power`` among them. Its timing reports read +12.1 ps of setup at SS (+13.3 ps in rel7) and +4.9 ps of hold
 at FF (+8.4 ps in rel7), the least hold on ``scan_in[25]`` into ``u_slice3``, the path that flat timing reads
-at +5.1 ps. Its verdict and recorded figures are not in this commit.
+at +5.1 ps. It was stopped at the end of the session, with no verdict, and no figures were recorded. The
+excerpts of this sign-off and of h1k's flat timing are ``runs/excerpts/top_signoff_h1k.txt`` and
+``flat_timing_h1k.txt``.
