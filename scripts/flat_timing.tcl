@@ -18,16 +18,24 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier $::env(FLAT_TOP)
 
+# parasitics of the top, and of the slice under each of its placements
+set slices [lsort [lmap cell [get_cells -filter "ref_name == $::env(FLAT_SLICE)" *] { get_full_name $cell }]]
+proc read_parasitics {slices} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach slice $slices {
+        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    }
+}
+
+# the parasitics come before the constraints, so that the port budgets' reference register is the one nearest
+# the mean clock arrival on the extracted wires, as the budget check below takes it; read before them, the
+# register was picked on unloaded wires, about 3 ps earlier at FF than the one nearest the mean (run h2). They are
+# read once more after the constraints, whose port loads change the ports' nets
+read_parasitics $slices
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-
-# parasitics of the top, and of the slice under each of its placements
-set slices [lsort [lmap cell [get_cells -filter "ref_name == $::env(FLAT_SLICE)" *] { get_full_name $cell }]]
-read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
+read_parasitics $slices
 if {[info exists ::env(FLAT_EDIT)]} {
     source $::env(FLAT_EDIT)
 }
