@@ -91,21 +91,25 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 # clock tree, routing and finish, timed at SS and FF together with the slice's own views, and with the layout
 # tool's own settings for them
-TOP_BACKEND = 8_cts 9_route 10_eco 11_finish
+TOP_BACKEND = 8_cts 9_route 10_eco 10_eco_hold 11_finish
 TOP_SCRIPT_8_cts = cts
 TOP_SCRIPT_9_route = route
 TOP_SCRIPT_10_eco = eco
+TOP_SCRIPT_10_eco_hold = eco_hold
 TOP_SCRIPT_11_finish = finish
 TOP_INPUT_8_cts = 7_place.odb
 TOP_INPUT_9_route = 8_cts.odb
 TOP_INPUT_10_eco = 9_route.odb
-TOP_INPUT_11_finish = 10_eco.odb
+TOP_INPUT_10_eco_hold = 10_eco.odb
+TOP_INPUT_11_finish = 10_eco_hold.odb
 TOP_PRODUCTS_11_finish = final.odb final.def final.v final.spef
-# the eco stage times with the sign-off's functional constraints
-TOP_KEY_FILES_10_eco = constraints/top_func.sdc
+# the eco stages time with the sign-off's functional constraints, setup at SS and then hold at FF
+TOP_KEY_FILES_10_eco = constraints/top_func.sdc flow/top/eco_route.tcl
+TOP_KEY_FILES_10_eco_hold = constraints/top_func.sdc flow/top/eco_route.tcl $(TOOLS_DIR)/top_eco.tcl
 TOP_BACKEND_FILES = flow/top/corners.tcl flow/top/balance.tcl flow/top/hold.tcl $(TOOLS_DIR)/top_backend.tcl $(TOP_FINAL_LIBS)
 TOP_BACKEND_VARIABLES = KIT_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_SLICE_LIB=$(word 1,$(TOP_FINAL_LIBS)) \
-	TOP_SLICE_FAST_LIB=$(word 2,$(TOP_FINAL_LIBS)) TOP_LAYOUT_SETTINGS=$(TOOLS_DIR)/top_backend.tcl
+	TOP_SLICE_FAST_LIB=$(word 2,$(TOP_FINAL_LIBS)) TOP_LAYOUT_SETTINGS=$(TOOLS_DIR)/top_backend.tcl \
+	TOP_ECO_SETTINGS=$(TOOLS_DIR)/top_eco.tcl
 
 define top_backend_stage
 $(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(TOP_INPUT_$(1)) $(TOP_FINAL_LIBS) FORCE

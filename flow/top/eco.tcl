@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/kit.tcl
 source $::env(FLOW_COMMON)/top_design.tcl
+source flow/top/eco_route.tcl
 
 # setup repair on the routed top, timed as the sign-off times it
 # The sign-off times one corner a session, and there the port budgets count from a reference register picked at
@@ -24,49 +25,9 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
     > [stage_report eco_before_setup_ss.rpt]
 report_worst_slack -max
 
-set names_before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set names_before [$inst getName] [$inst getMaster]
-}
+set names_before [eco_cells_before]
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-
-# only new and resized cells move in legalization, so that the wires of the others stay valid
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $names_before $name] || [dict get $names_before $name] ne [$inst getMaster]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net that a new, resized or moved cell touches go, so that the router draws them again
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $names_before $name] && [dict get $names_before $name] eq [$inst getMaster]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file [stage_report congestion_eco.rpt]
-detailed_route -output_drc [stage_report eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-check_antennas -report_file [stage_report eco_antenna.rpt]
+eco_route $names_before eco
 
 save_stage
