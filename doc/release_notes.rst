@@ -21,6 +21,16 @@ SS corner the hold share that fits FF, so the top padded every transmit output o
 delay cell chosen at both corners, and no slice output carries more than one hold cell (1,135 fewer hold cells
 than rel7). On that layout flat hold at FF reads +5.1 ps, against +8.8 ps in rel7.
 
+Run rel8, ``make signoff`` on a clean checkout of 6a87e90 (the flow of e995322), gives the first sign-off
+verdict on that structure: SIGNOFF OPEN at both levels on the outline goals and the top's ``levels`` alone,
+top setup +12.1 ps and hold +4.9 ps. The least hold lay on three scan inputs into ``u_slice3``, and run h2
+found why: the flow's port budgets at the slice input pins replaced the slice views' own hold checks there,
+and the flat check picked its reference register before it read its parasitics. The flat check is mended
+(commit 6d910b5), and a hold ECO at FF on the routed top, timed as the sign-off times it, pads those three
+inputs (commit 5d88b6f). Run rel9, that top rebuilt from its eco stage on rel8's build and signed off,
+reads SIGNOFF OPEN on the same items, top hold +7.9 ps and setup +12.1 ps, and flat timing passes with +7.9 ps
+of hold at FF on the sign-off's extraction.
+
 These changes are not released.
 
 Release 1.0

@@ -779,11 +779,12 @@ ring budget of 1.8 ns apply at the top's own registers beside those pins and
 do not reach the slice. The flat timing check holds every placement to these
 budgets.
 
-The top's layout stages time each slice pin twice: against the slice's
-timing view, and as a port of the top whose external delay is the slice's
-share of the cycle (941 − 30 − budget). Without the second, the top's repair
-sees 150 to 200 ps used inside the slice and leaves the spine with slow
-repeaters. Behind the clock tree a check that counts from a reference
+The top's layout stages time each slice pin as a port of the top whose
+external delay is the slice's share of the cycle (941 − 30 − budget), beside
+the slice's timing view. At a slice output both count; at a slice input the
+external delay replaces the view's own checks, so there the stages meet the
+budget alone. Without the budgets, the top's repair sees 150 to 200 ps used
+inside the slice and leaves the spine with slow repeaters. Behind the clock tree a check that counts from a reference
 register launches on its late arrival and captures on its early one, while
 the budgets count from the late arrival for setup and the early one for hold.
 Under the 5% derate the two stand about 60 ps apart at SS and 39 ps at FF on
@@ -800,6 +801,14 @@ that cell's delay at each corner and aimed 4 ps past the routing stage's hold
 margin. A later stage that finds the pin short replaces the cell and any hold
 buffers around it by one larger cell, and hold repair leaves the transmit
 outputs' nets alone, so that each carries one hold cell at most.
+
+Where a slice's view asks more hold at an input than the budget does, as at
+the scan inputs, whose paths inside the slice are the shortest, a hold ECO on
+the routed top times FF alone with the sign-off's constraints, which time
+every slice pin by its view, and pads the ends under 8 ps. It keeps 6 ps more
+hold uncertainty at the slices' clock pins, since the sign-off's extraction
+puts the clock at ``u_slice3``'s pin 5.1 ps later than the flow's and the
+view then asks 1.3 ps more hold (run h2).
 
 Clocking
 --------

@@ -97,7 +97,7 @@ met the margin narrowly: 674 hold buffers and 319 resized cells in one FF sessio
 Result
 ------
 
-Trial h2e is kept (the commit after 6d910b5 that adds ``flow/top/eco_hold.tcl``). On its layout the
+Trial h2e is kept (commit 5d88b6f, which adds ``flow/top/eco_hold.tcl``). On its layout the
 sign-off's ``slack`` alone (``--only slack``) reads hold +7.9 ps at FF (``ring_in_data[22]``; +8.3 ps on
 ``clk``, a landing entry's scan hop) and setup +12.1 ps at SS, the same setup as rel8; the three scan inputs
 no longer lead the list. Flat timing on the sign-off's extraction at both levels passes in both modes and
@@ -120,7 +120,7 @@ clock pins 3.6 ps apart at SS and 9.6 ps at FF.
 Slice cells: attempts
 ---------------------
 
-The slice synthesizes to 48,209 cells (run rel8: 19,725 registers, 6,139 inverters) against the ceiling of
+The slice synthesizes to 48,201 cells as the sign-off counts them (48,209 in the synthesis report; run rel8: 19,725 registers, 6,139 inverters) against the ceiling of
 48,000. The three attempts recorded so far:
 
 .. table:: Attempts on the slice's cell count
@@ -133,8 +133,8 @@ The slice synthesizes to 48,209 cells (run rel8: 19,725 registers, 6,139 inverte
    h2 sA     synthesis at high effort, which also builds at      46,847     19,725      layout: the top's tree
              medium and keeps the better                                                at SS 35 ps deeper,
                                                                                         flat timing FAIL (h2a)
-   h2 sB     synthesis without ``set_keep_registers``, which     48,451     19,444      more cells; not taken
-             lets equal registers join
+   h2 sB     synthesis that lets equal registers join, the       48,451     19,444      more cells; not taken
+             others keeping their names
    ========= =================================================== ========== =========== ======================
 
 The best figure is 46,847 cells at high effort, 0.45% less area (10,685.4 against 10,733.2 um2) and a
@@ -151,9 +151,10 @@ them there.
 Not done or not checked
 -----------------------
 
-- The whole sign-off of h2e's layout, its flat timing through ``make`` and its hand-off are left to the run
-  that follows this record; the figures above come from ``--only slack`` and a flat run by hand on that
-  run's parasitics.
+- The figures above come from ``--only slack`` and a flat run by hand on that run's parasitics. Run rel9
+  (``runs/rel8_make_signoff.rst``) then signed off the same layout in full, ran the own checks through
+  ``make`` and wrote the hand-off, with the same figures: top hold +7.9 ps, flat hold +7.9 ps. The pending row
+  ``flat_hold_ff`` is closed on that run.
 - Causes 2 and 3 stay in the stages before the ECO: the flow still picks the reference on unloaded wires
   (trials h2a to h2d show that mending it there moves the top's tree), and the gap between the two
   extractions is covered by 6 ps of uncertainty at the slice pins, read on ``u_slice3`` alone. The other

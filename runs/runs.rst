@@ -97,6 +97,24 @@ later in the named commit.
    h1k    top   routed, SS read first,         tree of e995322,         +24.9     0         +8.5      0         0
                 transmit nets kept out of      comments aside
                 hold repair; flat PASS
+   rel8   both  make signoff, clean checkout;  6a87e90                  +12.1     0         +4.9 (FF) 0         0       4,552
+                OPEN on goals and levels;
+                flat +26.8 / +0.3 ps
+   h2a    both  routed, constraints read       tree before 5d88b6f      -76.0     -90.7     +5.7      0         0
+                again on wires, slice at
+                high effort; flat FAIL
+   h2c    top   routed, constraints read       tree before 5d88b6f      +22.2     0         +7.8      0         0
+                again on wires; flat PASS
+   h2d    top   h2c, scan inputs without       tree before 5d88b6f      +19.1     0         +8.2      0         0
+                budget; flat FAIL (pins 18.5
+                ps apart)
+   h2e    top   rel8's routed top and a hold   5d88b6f                  +12.1     0         +7.9 (FF) 0         0
+                ECO at FF (--only slack)
+   rel9   top   rel8's build from the eco      5d88b6f                  +12.1     0         +7.9 (FF) 0         0       4,552
+                stage, top sign-off, own
+                checks, hand-off; OPEN on
+                goals and levels; flat +17.5
+                / +7.9 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -134,3 +152,11 @@ out-of-memory killer stopped that sign-off after 23 minutes, and rel8 was stoppe
 unfinished, as it could not end within the session. It has no verdict.
 Run ci15, ``.ci/run`` on a clean clone of ea38043 with an empty HOME, passed in 19 minutes beside the sign-off
 of h1k.
+Run rel8 was started again from nothing on a clean clone of 6a87e90 (``runs/rel8_make_signoff.rst``) and ended
+with both levels SIGNOFF OPEN on goals (and the top's levels).
+Runs h2a to h2e are the trials of ``runs/h2_flat_hold.rst``, each on a copy of rel8's build in a working tree;
+the table gives the flow's finish figures of h2a, h2c and h2d, and for h2e the sign-off's ``slack`` alone.
+Run rel9 is the top of 5d88b6f rebuilt from its eco stage in rel8's clone and signed off, with the own checks
+and the hand-off (``runs/rel8_make_signoff.rst``).
+Run ci16, ``.ci/run`` on a clean clone of 5d88b6f with an empty HOME, passed in 13 minutes beside run rel9. Trial h2b, like h2a at medium effort, failed flat timing on
+the clock pins' spread (18.1 ps).
