@@ -2,7 +2,7 @@ Run h2: flat hold at FF into the slices, and the slice's cell count
 ===================================================================
 
 Run h2 traces the one flat-timing figure under its target after run h1, hold at FF with the 6 ps that the
-specification (section Clocks) keeps for the flat view (pending row ``flat_hold_ff``), and makes three more
+specification (section Clocking) keeps for the flat view (pending row ``flat_hold_ff``), and makes three more
 attempts on the slice's cell count against the plan's ceiling of 48,000 (pending row ``slice_cells``). Each
 trial is a layout in a working tree on a copy of run rel8's build: ``make top-gds`` from the stage that
 changed, then ``make flat-timing``, and for the last one ``signoff run signoff/top.toml --only slack``.
@@ -24,8 +24,8 @@ the slice farthest from the clock port, and on nothing else under 7.9 ps:
    the top's own extraction                                chain 26 inside ``u_slice3``
    flat timing with the fix below, the           +4.7      the same; +5.8 and +5.9 on chains 25 and 24
    sign-off's extraction at both levels
-   the flow's final report                       +8.5      a landing entry's scan hop; the scan inputs'
-                                                           check read +11.3
+   the flow's final report                       +8.5      the least of the flow's own checks at FF; the
+                                                           scan inputs' check read +11.3
    ============================================= ========= ===============================================
 
 Three causes add up on these paths.
@@ -92,7 +92,8 @@ clock pins for the extraction gap of cause 3, and hold repair to 8 ps at the end
 found four such ends, the three scan inputs and ``ring_in_data[0]``, inserted three hold buffers, resized one
 cell and routed eight nets again. A first start without the restriction to missed ends also padded ends that
 met the margin narrowly: 674 hold buffers and 319 resized cells in one FF session, which broke setup at SS
-(-48.6 ps in the flow, 23 fabric outputs over their budgets in flat timing).
+(-48.6 ps in the flow, and over 20 fabric outputs of ``u_slice1`` to ``u_slice3`` over their budgets in flat
+timing).
 
 Result
 ------
@@ -120,8 +121,8 @@ clock pins 3.6 ps apart at SS and 9.6 ps at FF.
 Slice cells: attempts
 ---------------------
 
-The slice synthesizes to 48,201 cells as the sign-off counts them (48,209 in the synthesis report; run rel8: 19,725 registers, 6,139 inverters) against the ceiling of
-48,000. The three attempts recorded so far:
+The slice synthesizes to 48,201 cells as the sign-off counts them (48,209 in the synthesis report; run rel8:
+19,725 registers, 6,139 inverters) against the ceiling of 48,000. The three attempts recorded so far:
 
 .. table:: Attempts on the slice's cell count
 
