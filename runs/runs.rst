@@ -158,5 +158,6 @@ Runs h2a to h2e are the trials of ``runs/h2_flat_hold.rst``, each on a copy of r
 the table gives the flow's finish figures of h2a, h2c and h2d, and for h2e the sign-off's ``slack`` alone.
 Run rel9 is the top of 5d88b6f rebuilt from its eco stage in rel8's clone and signed off, with the own checks
 and the hand-off (``runs/rel8_make_signoff.rst``).
-Run ci16, ``.ci/run`` on a clean clone of 5d88b6f with an empty HOME, passed in 13 minutes beside run rel9. Trial h2b, like h2a at medium effort, failed flat timing on
+Run ci16, ``.ci/run`` on a clean clone of 5d88b6f with an empty HOME, passed in 13 minutes beside run rel9.
+Run ci17, the same on 61bff61, passed in 12 minutes beside run rel10. Trial h2b, like h2a at medium effort, failed flat timing on
 the clock pins' spread (18.1 ps).
