@@ -29,7 +29,8 @@ and the flat check picked its reference register before it read its parasitics. 
 (commit 6d910b5), and a hold ECO at FF on the routed top, timed as the sign-off times it, pads those three
 inputs (commit 5d88b6f). Run rel9, that top rebuilt from its eco stage on rel8's build and signed off,
 reads SIGNOFF OPEN on the same items, top hold +7.9 ps and setup +12.1 ps, and flat timing passes with +7.9 ps
-of hold at FF on the sign-off's extraction.
+of hold at FF on the sign-off's extraction. Run rel10, ``make signoff`` on a clean checkout of 61bff61,
+rebuilds the same layouts and figures.
 
 These changes are not released.
 

@@ -155,7 +155,7 @@ Not done or not checked
 - The figures above come from ``--only slack`` and a flat run by hand on that run's parasitics. Run rel9
   (``runs/rel8_make_signoff.rst``) then signed off the same layout in full, ran the own checks through
   ``make`` and wrote the hand-off, with the same figures: top hold +7.9 ps, flat hold +7.9 ps. The pending row
-  ``flat_hold_ff`` is closed on that run.
+  ``flat_hold_ff`` is closed on that run, and run rel10, a clean ``make signoff`` of 61bff61, repeats it.
 - Causes 2 and 3 stay in the stages before the ECO: the flow still picks the reference on unloaded wires
   (trials h2a to h2d show that mending it there moves the top's tree), and the gap between the two
   extractions is covered by 6 ps of uncertainty at the slice pins, read on ``u_slice3`` alone. The other

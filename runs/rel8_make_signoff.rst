@@ -82,6 +82,22 @@ and 1.03%), ``make hold-cells`` counts one hold cell behind 1,876 transmit outpu
 the hand-off is 22 files under a manifest (commit 5d88b6f, dirty no, run rel9). The excerpts are in
 ``runs/excerpts/top_signoff_rel9.txt`` and ``flat_timing_rel9.txt``; ``doc/layout.png`` is this run's top.
 
-Not done: rel9 is not a clean checkout. The inputs of every stage before the eco stage are those of rel8, so
-a clean ``make signoff`` of 5d88b6f is expected to rebuild the same slice and the same top up to routing, but
-it was not run.
+Rel9 is not a clean checkout. Run rel10 below is.
+
+Run rel10: make signoff on the hold ECO, from a clean checkout
+--------------------------------------------------------------
+
+Run rel10 is ``make -k signoff THREADS=8 JOBS=8 HANDOFF_RUN=rel10`` on a fresh clone of 61bff61 (the design and
+flow of 5d88b6f) with an empty build folder. It took 108 minutes, with CI run ci17 beside it.
+
+.. code-block:: text
+
+   SIGNOFF OPEN slice (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+It rebuilds rel9 exactly: the final DEFs of both levels are byte for byte those of rel8's slice and rel9's top,
+the hold ECO again finds four ends and inserts three hold buffers, and every figure of both sign-offs and of
+flat timing is the same (top setup +12.1 ps, hold +7.9 ps, ``ir`` 1.47% and 1.46%; flat setup +17.5 ps, hold
++7.9 ps, clock pins 3.6 ps apart at SS and 9.6 ps at FF). Every own check passed and every spoiled twin failed,
+and the hand-off is 22 files under a manifest (commit 61bff61, dirty no, run rel10). The excerpts are in
+``runs/excerpts/slice_signoff_rel10.txt``, ``top_signoff_rel10.txt`` and ``flat_timing_rel10.txt``.

@@ -115,6 +115,10 @@ later in the named commit.
                 checks, hand-off; OPEN on
                 goals and levels; flat +17.5
                 / +7.9 ps
+   rel10  both  make signoff, clean checkout;  61bff61                  +12.1     0         +7.9 (FF) 0         0       4,552
+                the same as rel8 and rel9
+                byte for byte; flat +17.5 /
+                +7.9 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -159,5 +163,7 @@ the table gives the flow's finish figures of h2a, h2c and h2d, and for h2e the s
 Run rel9 is the top of 5d88b6f rebuilt from its eco stage in rel8's clone and signed off, with the own checks
 and the hand-off (``runs/rel8_make_signoff.rst``).
 Run ci16, ``.ci/run`` on a clean clone of 5d88b6f with an empty HOME, passed in 13 minutes beside run rel9.
-Run ci17, the same on 61bff61, passed in 12 minutes beside run rel10. Trial h2b, like h2a at medium effort, failed flat timing on
+Run ci17, the same on 61bff61, passed in 12 minutes beside run rel10.
+Run rel10, ``make -k signoff`` on a clean clone of 61bff61, reads SIGNOFF OPEN at both levels on goals (and the
+top's levels) with the figures of rel9 (``runs/rel8_make_signoff.rst``). Trial h2b, like h2a at medium effort, failed flat timing on
 the clock pins' spread (18.1 ps).
