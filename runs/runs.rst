@@ -166,5 +166,6 @@ Run ci16, ``.ci/run`` on a clean clone of 5d88b6f with an empty HOME, passed in 
 Run ci17, the same on 61bff61, passed in 12 minutes beside run rel10.
 Run rel10, ``make -k signoff`` on a clean clone of 61bff61, reads SIGNOFF OPEN at both levels on goals (and the
 top's levels) with the figures of rel9 (``runs/rel8_make_signoff.rst``).
-Run ci18, ``.ci/run`` on a clean clone of ce94542 with an empty HOME, passed in 13 minutes. Trial h2b, like h2a at medium effort, failed flat timing on
+Run ci18, ``.ci/run`` on a clean clone of ce94542 with an empty HOME, passed in 13 minutes.
+Run ci19, the same on 6dc4de6, passed in 13 minutes. Trial h2b, like h2a at medium effort, failed flat timing on
 the clock pins' spread (18.1 ps).
