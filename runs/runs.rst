@@ -119,6 +119,12 @@ later in the named commit.
                 the same as rel8 and rel9
                 byte for byte; flat +17.5 /
                 +7.9 ps
+   o1b    slice placement, store entries in    tree before da01a31      -0.0 (at  0         +20.9                       8,048
+                latches (trial), 128.30 um                              latches)
+                wide
+   o1c    slice placement, store slots in      tree before da01a31      -13.4     -28.5     +16.6                       3,795
+                nine more way memories
+                (trial), 102.38 um wide
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -169,3 +175,7 @@ top's levels) with the figures of rel9 (``runs/rel8_make_signoff.rst``).
 Run ci18, ``.ci/run`` on a clean clone of ce94542 with an empty HOME, passed in 13 minutes.
 Run ci19, the same on 6dc4de6, passed in 13 minutes. Trial h2b, like h2a at medium effort, failed flat timing on
 the clock pins' spread (18.1 ps).
+Runs o1a to o1c are the attempts of ``runs/o1_outline.rst`` on the outline goals. Trial o1a is trial sA of
+run h2 and has no row of its own. Trials o1b and o1c were each synthesized and placed in a working tree on a
+clean clone of da01a31 with one receive store changed, and their bench passed; the area column is their
+synthesized standard-cell area.
