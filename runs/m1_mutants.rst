@@ -54,3 +54,41 @@ The ``burst`` run grew from 4,147 to 22,051 cycles. Its ready check encodes the 
 (section Slot FIFO and ready rule), which is stricter than the interface document, where a ready may fall at
 any time; it must follow that rule if the rule changes. The arguments above were worked from the RTL and the
 interface document; no formal proof of them was run.
+
+Formal check (run m2)
+---------------------
+
+Run m2 checks each survivor on a miter: the smallest module that holds it and a copy with the mutant, made
+from the RTL at run time by a sed script, take the same inputs, and their outputs are compared at every edge.
+The inputs keep only to rules of the interface document and the specification. ``make prove-survivors``
+proves the three miters by k-induction, and ``make prove-survivors-bad`` runs each without the rule that
+hides its mutant, which must end on a counterexample. Both ran on the RTL of 689661b, each proof at one
+thread, the store's and the packer's side by side.
+
+.. table:: Survivor proofs (run m2)
+
+   ==== ============================ =============================================== ======== ====== ==========
+   #    module                       rules kept                                      result   time   spoiled
+   ==== ============================ =============================================== ======== ====== ==========
+   5    ``mel_rx_store``, 6 entries  half-flits one a cycle in pairs, verdict four   proved   1890 s fails at 4
+                                     cycles after its flit end
+   97   ``mel_rx_decode`` with the   none on the heads                               proved   14 s   fails at 8
+        receive output registers
+   108  ``mel_tx_pack``              core reset of at least 32 cycles                proved   659 s  fails at 35
+   ==== ============================ =============================================== ======== ====== ==========
+
+Survivor 5 needs one rule more than the argument above names. Two live records stay apart only because flit
+ends are at least two cycles apart. With flit ends on consecutive cycles, the mutant places a record written
+three edges after another on that record's slot. The interface document does not allow that spacing, since a
+flit is two half-flits. The store was proved with 6 entries rather than 30 and with its data inputs tied. The
+proof compares the valids, the events, the free list and every valid select, and the entry data follows those
+selects through the same logic in both copies; that last step and the reduction to 6 entries rest on the
+structure of the RTL, not on the proof. The spoiled search runs at 30 entries.
+
+For survivor 97 the decoder's own header register does change. A compressed request that names way 5 to 7
+after a full-address request naming that way takes another base through the bypass, and its header differs
+while its valid is low. The slice's receive register loads only with the valid. The way memories are
+modelled as a free word read alike by both copies, which holds because the miter also proves that both
+copies drive every memory port alike. Survivors 97 and 108 assume that both copies power up in the same
+state. WAYS other than 4 and the store at 30 entries were not proved, and the proofs of survivors 5 and 108
+take longer than 10 minutes, so they stay out of ``own-checks`` and out of CI.

@@ -125,6 +125,9 @@ later in the named commit.
    o1c    slice placement, store slots in      tree before da01a31      -13.4     -28.5     +16.6                       3,795
                 nine more way memories
                 (trial), 102.38 um wide
+   m2     both  survivors 5, 97 and 108        689661b
+                proved on miters; spoiled
+                variants fail
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -179,3 +182,5 @@ Runs o1a to o1c are the attempts of ``runs/o1_outline.rst`` on the outline goals
 run h2 and has no row of its own. Trials o1b and o1c were each synthesized and placed in a working tree on a
 clean clone of da01a31 with one receive store changed, and their bench passed; the area column is their
 synthesized standard-cell area.
+Run m2 is ``make prove-survivors`` and ``make prove-survivors-bad`` on the RTL of 689661b
+(``runs/m1_mutants.rst``, section Formal check).

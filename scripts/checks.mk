@@ -112,6 +112,67 @@ prove-sender-bound-bad:
 	$(call must_fail,$(call sender_bound,limit5),$(SENDER_BOUND_BUILD)/limit5.log,$(SENDER_BOUND_FAILURE),$(SENDER_BOUND_REFUTED))
 	@test -s $(SENDER_BOUND_BUILD)/limit5/engine_0/trace.vcd || { echo "$@: no counterexample trace"; false; }
 
+# the mutants that survive the sign-off's bench, each proved to match the rtl on a miter of the smallest module
+# that holds it
+.PHONY: prove-survivors prove-survivors-bad prove-survivor-store prove-survivor-decode prove-survivor-pack \
+	prove-survivor-store-bad prove-survivor-decode-bad prove-survivor-pack-bad
+
+SURVIVORS_BUILD = $(CHECKS_BUILD)/survivors
+SURVIVORS_JOB = formal/survivors/survivors.sby
+# the job's file lists name this folder
+SURVIVORS_MUTANTS = build/checks/survivors/mutants
+SURVIVORS_RESULT = returned|successful proof|failed assertion|DONE \(
+SURVIVORS_FAILURE = failed assertion|counterexample trace|DONE \(
+SURVIVORS_REFUTED = failed assertion [a-z_]+_miter\.|counterexample trace: .*/trace\.vcd|DONE \(FAIL
+
+# each mutated copy is made from the rtl by its sed script, which renames the module; every substitution
+# in the script must change one line
+$(SURVIVORS_MUTANTS)/mel_%_mutant.sv: rtl/mel_%.sv formal/survivors/%.sed
+	@mkdir -p $(@D)
+	sed -f formal/survivors/$*.sed $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq $$(grep -c '^ *s/' formal/survivors/$*.sed) \
+		|| { echo "$@: the rtl no longer matches formal/survivors/$*.sed"; rm -f $@; false; }
+
+SURVIVORS_COPIES = $(addprefix $(SURVIVORS_MUTANTS)/mel_,$(addsuffix _mutant.sv,rx_store rx_decode tx_pack))
+
+# $(call survivors,task): a shell command, 0 only when the task ends in PASS
+survivors = mkdir -p $(SURVIVORS_BUILD) && sby -f -j 1 -d $(SURVIVORS_BUILD)/$(1) $(SURVIVORS_JOB) $(1) \
+	> $(SURVIVORS_BUILD)/$(1).log 2>&1 && grep -q 'DONE (PASS, rc=0)' $(SURVIVORS_BUILD)/$(1).log
+
+prove-survivors: prove-survivor-store prove-survivor-decode prove-survivor-pack
+
+prove-survivors-bad: prove-survivor-store-bad prove-survivor-decode-bad prove-survivor-pack-bad
+
+# slice mutant 97, u_rx_decode.way_exists stuck at 1
+prove-survivor-decode: $(SURVIVORS_COPIES)
+	$(call timed,$(call survivors,decode),$(SURVIVORS_BUILD)/decode.log,$(SURVIVORS_RESULT))
+
+# top mutant 5, bit 1 of u_rx_store.record_read inverted, proved on a store of 6 entries
+prove-survivor-store: $(SURVIVORS_COPIES)
+	$(call timed,$(call survivors,store),$(SURVIVORS_BUILD)/store.log,$(SURVIVORS_RESULT))
+
+# top mutant 108, the reset dropped from u_tx_pack.sp_tx_valid
+prove-survivor-pack: $(SURVIVORS_COPIES)
+	$(call timed,$(call survivors,pack),$(SURVIVORS_BUILD)/pack.log,$(SURVIVORS_RESULT))
+
+# the same miters without the rule that hides each mutant: the decoder's header compared while its valid is
+# low, verdicts at any distance from their flit ends, and resets after power-up of any length; a search must
+# end on a miter assertion with a trace
+prove-survivor-decode-bad: $(SURVIVORS_COPIES)
+	$(call must_fail,$(call survivors,decode_spoiled),$(SURVIVORS_BUILD)/decode_spoiled.log,$(SURVIVORS_FAILURE),\
+		$(SURVIVORS_REFUTED))
+	@test -s $(SURVIVORS_BUILD)/decode_spoiled/engine_0/trace.vcd || { echo "$@: no counterexample trace"; false; }
+
+prove-survivor-store-bad: $(SURVIVORS_COPIES)
+	$(call must_fail,$(call survivors,store_spoiled),$(SURVIVORS_BUILD)/store_spoiled.log,$(SURVIVORS_FAILURE),\
+		$(SURVIVORS_REFUTED))
+	@test -s $(SURVIVORS_BUILD)/store_spoiled/engine_0/trace.vcd || { echo "$@: no counterexample trace"; false; }
+
+prove-survivor-pack-bad: $(SURVIVORS_COPIES)
+	$(call must_fail,$(call survivors,pack_spoiled),$(SURVIVORS_BUILD)/pack_spoiled.log,$(SURVIVORS_FAILURE),\
+		$(SURVIVORS_REFUTED))
+	@test -s $(SURVIVORS_BUILD)/pack_spoiled/engine_0/trace.vcd || { echo "$@: no counterexample trace"; false; }
+
 # slvt share, from the newer of each level's final and placed DEF
 VT_SHARE_LIMIT = 25
 vt_share_defs = $(wildcard $(1)/final.def $(1)/7_place.def)
