@@ -62,19 +62,19 @@ Run m2 checks each survivor on a miter: the smallest module that holds it and a 
 from the RTL at run time by a sed script, take the same inputs, and their outputs are compared at every edge.
 The inputs keep only to rules of the interface document and the specification. ``make prove-survivors``
 proves the three miters by k-induction, and ``make prove-survivors-bad`` runs each without the rule that
-hides its mutant, which must end on a counterexample. Both ran on the RTL of 689661b, each proof at one
-thread, the store's and the packer's side by side.
+hides its mutant, which must end on a counterexample. Both ran through make on the files of 559c45b (the RTL
+of 689661b), each proof at one thread and the three side by side; the times below are that run's.
 
 .. table:: Survivor proofs (run m2)
 
    ==== ============================ =============================================== ======== ====== ==========
    #    module                       rules kept                                      result   time   spoiled
    ==== ============================ =============================================== ======== ====== ==========
-   5    ``mel_rx_store``, 6 entries  half-flits one a cycle in pairs, verdict four   proved   1890 s fails at 4
+   5    ``mel_rx_store``, 6 entries  half-flits one a cycle in pairs, verdict four   proved   1624 s fails at 4
                                      cycles after its flit end
-   97   ``mel_rx_decode`` with the   none on the heads                               proved   14 s   fails at 8
+   97   ``mel_rx_decode`` with the   none on the heads                               proved   22 s   fails at 8
         receive output registers
-   108  ``mel_tx_pack``              core reset of at least 32 cycles                proved   659 s  fails at 35
+   108  ``mel_tx_pack``              core reset of at least 32 cycles                proved   564 s  fails at 35
    ==== ============================ =============================================== ======== ====== ==========
 
 Survivor 5 needs one rule more than the argument above names. Two live records stay apart only because flit
@@ -91,4 +91,4 @@ while its valid is low. The slice's receive register loads only with the valid. 
 modelled as a free word read alike by both copies, which holds because the miter also proves that both
 copies drive every memory port alike. Survivors 97 and 108 assume that both copies power up in the same
 state. WAYS other than 4 and the store at 30 entries were not proved, and the proofs of survivors 5 and 108
-take longer than 10 minutes, so they stay out of ``own-checks`` and out of CI.
+take about 27 and 9 minutes, so they stay out of ``own-checks`` and out of CI.

@@ -125,7 +125,7 @@ later in the named commit.
    o1c    slice placement, store slots in      tree before da01a31      -13.4     -28.5     +16.6                       3,795
                 nine more way memories
                 (trial), 102.38 um wide
-   m2     both  survivors 5, 97 and 108        689661b
+   m2     both  survivors 5, 97 and 108        559c45b
                 proved on miters; spoiled
                 variants fail
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
@@ -182,5 +182,6 @@ Runs o1a to o1c are the attempts of ``runs/o1_outline.rst`` on the outline goals
 run h2 and has no row of its own. Trials o1b and o1c were each synthesized and placed in a working tree on a
 clean clone of da01a31 with one receive store changed, and their bench passed; the area column is their
 synthesized standard-cell area.
-Run m2 is ``make prove-survivors`` and ``make prove-survivors-bad`` on the RTL of 689661b
+Run m2 is ``make prove-survivors`` and ``make prove-survivors-bad`` on 559c45b, whose RTL is that of 689661b
 (``runs/m1_mutants.rst``, section Formal check).
+Run ci20, ``.ci/run`` on a clean clone of 559c45b with an empty HOME, passed in 14 minutes beside run m2.
