@@ -362,9 +362,9 @@ run rel3, late at SS and early at FF, which is where each group is tightest.
 
 The slice keeps 941 − 30 − 560 = 351 ps of the cycle on a fabric or scan path
 and 461 ps on a spine path. Functional mode holds ``scan_en`` at 0, and
-``sp_cfg_wdata[31:3]`` are not read, so neither is timed there. Shift mode
-keeps these budgets against its 10 ns period. None of the 5,204 slice pins
-that the flat timing of run rel3 times misses its budget, at SS or at FF.
+``sp_cfg_wdata[31:3]`` are not read, so neither is timed there. The flat
+timing checks the budgets in functional mode only. None of the 5,204 slice
+pins that it times in run rel3 misses its budget, at SS or at FF.
 
 Clocks
 ------
@@ -461,14 +461,17 @@ Resets and the link
    * - ``rst_n``
      - ``clk``
      - 32 ``clk`` cycles and 8 ``ring_clk`` cycles
-     - core reset, which is a link reset. ``dl_rx_enable`` falls within
-       4 cycles, and every slice is out of reset within 6 cycles after
-       ``rst_n`` rises.
+     - core reset, which is a link reset. ``dl_rx_enable`` and the readies
+       fall and rise at the edges that the interface document gives, and
+       every slice is out of reset within 6 cycles after ``rst_n`` rises.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 8 ``ring_clk`` cycles
      - clears the ring node and the ring side of the crossing. The core runs
        on.
+
+The minimum lengths hold while the ``ring_clk`` period is at least 11/6 of
+the ``clk`` period, as it is at 250 MHz and 1.0625 GHz.
 
 Both resets are asynchronous and active low, and may be asserted in either
 order and with any overlap. Each passes a two-stage synchronizer in its own
@@ -493,8 +496,8 @@ document (section Data-link receive):
   over good and bad flits and replayed copies together.
 
 The slice checks neither of the last two. A break of either can fill the
-receive store, which then drops the half-flit that finds it full and sets
-``STATUS.overflow``.
+receive store, with the outcome and the recovery that the interface document
+gives (section Data-link receive).
 
 The link partner's own traffic keeps the arrival bound when the partner is
 another Melaleuca-TLP port whose data-link layer forwards half-flits as they
@@ -513,7 +516,8 @@ Configuration ring
 The ring enters and leaves at the north end of the spine on ``ring_in_valid``,
 ``ring_in_data[63:0]``, ``ring_out_valid`` and ``ring_out_data[63:0]``, all
 in the ``ring_clk`` domain with the 1.8 ns budget above. A packet that is not
-a request for this node leaves two ``ring_clk`` edges after it arrives.
+a request for this node leaves at the ``ring_clk`` edge after the one that
+samples it (interface document, section Configuration ring).
 ``ring_node_id[5:0]`` is a static strap, bounded only loosely to one
 ``ring_clk`` period. The ring master must send one access at a time and wait
 for its reply (interface document, section Configuration ring). The block

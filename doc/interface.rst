@@ -161,8 +161,9 @@ Fabric ports (per slice)
 
 A slice accepts one request and one response at every edge while the link
 accepts its half-flits. A ready may fall while valid is high, and the header
-must then be held until it is accepted. Both readies are low from the edge
-after the core reset is asserted at the slice until the slice is out of reset.
+must then be held until it is accepted. At the slice, both readies are low at
+every edge after the first edge that samples ``rst_n`` low, and high again from
+the third edge that samples it high.
 
 The receive ports have no ready: the fabric reserves its buffers by credits
 that travel inside the headers. Each class keeps the order of its stream: for
@@ -193,7 +194,9 @@ Data-link transmit
 The top offers one half-flit per cycle while any slice has one waiting, and
 serves the slices that have half-flits waiting in round-robin order. With
 ``dl_tx_ready`` held high and every slice saturated, a half-flit leaves at
-every edge. The data-link layer pairs half-flits into flits as it chooses.
+every edge. An offered half-flit (``dl_tx_valid`` and ``dl_tx_data``) holds
+while ``dl_tx_ready`` is low. The data-link layer pairs half-flits into flits
+as it chooses.
 
 Data-link receive
 -----------------
@@ -231,7 +234,9 @@ delivers no half-flit and no verdict, and acknowledges nothing to its partner.
 After it rises, delivery starts with the first half of a whole flit, and no
 verdict is sent for a flit delivered before it fell. The data-link layer
 treats its fall as a link reset, so the link partner's transmit cache is reset
-with this port's receive mirror.
+with this port's receive mirror. When ``rst_n`` falls again soon after it
+rose, ``dl_rx_enable`` can rise for as little as one cycle, and its fall is a
+link reset as always.
 
 Arrival bound. For each slice, the header half-flits that arrive must keep to
 the bound below in every window of *n* consecutive cycles. Half-flits of good
@@ -267,8 +272,7 @@ link as one unit at one half-flit a cycle, so a data-link layer that forwards
 half-flits as they arrive delivers the two halves back to back. Replayed flits keep the rule too. The slice
 does not check it. The store depth relies on it as much as on the bound,
 because a flit whose halves arrive apart can fill the store while the bound is
-kept. The half-flit that then finds the store full is dropped and sets
-``STATUS.overflow``.
+kept.
 
 The data-link layer must keep the bound with everything it delivers. A
 replayed flit counts a second time, so keeping the original spacing is not
@@ -276,14 +280,18 @@ enough: a replay must be held until it fits, and new half-flits behind it
 likewise. A Melaleuca-TLP partner keeps the bound with what it sends (the
 specification proves it). The bound sets the depth of the receive store,
 which the specification derives. When the store is full, an arriving
-half-flit is dropped whole and ``STATUS.overflow`` is set.
+half-flit is dropped whole and ``STATUS.overflow`` is set. A dropped half-flit
+can leave the receive mirror out of step with the partner's transmit cache, so
+that later requests decode to wrong addresses with no error flagged. After
+``STATUS.overflow`` the link must be reset with a core reset.
 
 Protocol errors at the receiver. A compressed slot that names a way that is
 invalid in the mirror or not below ``WAYS``, a reserved kind, or a
 full-address pair that is split or starts at slot 7 is dropped and sets
 ``STATUS.protocol``. No header leaves for it and the mirror is unchanged. A
 full-address request that names a way not below ``WAYS`` carries its whole
-address, so it is delivered, and no way is updated.
+address, so it is delivered, no way is updated, and ``STATUS.protocol`` is not
+set.
 A verdict with no flit waiting for it sets ``STATUS.verdict`` and is ignored.
 
 Configuration ring
@@ -318,10 +326,10 @@ Configuration ring
 
 A packet that is not a request for this node (``node`` differs from
 ``ring_node_id``, or ``type`` is a reply) leaves unchanged on ``ring_out_*``
-two ``ring_clk`` edges after it arrives. A request for this node is taken
-off the ring, and the node later sends its reply, with its own id in
-``node``, ``addr`` echoed, and ``data`` the read data (a read) or the write
-data (a write).
+at the edge after the one that samples it on ``ring_in_*``. A request for this
+node is taken off the ring, and the node later sends its reply, with its own
+id in ``node``, ``addr`` echoed, and ``data`` the read data (a read) or the
+write data (a write). A read answered with status 1 or 2 carries data 0.
 
 The whole ring carries one access at a time: the ring master sends a request
 only after the reply to the previous one has come back, and a node never
@@ -339,7 +347,8 @@ Registers
 The register address has 16 bits. Bits 15:8 select the target and bits 7:0
 the register. Every register is 32 bits. An address whose target is not
 listed gets status 2. A register index that a target does not have reads zero
-and ignores writes, with status 0.
+and ignores writes, with status 0. Bits that a register's row does not name
+read as zero and ignore writes.
 
 .. table:: Targets
 
@@ -375,10 +384,12 @@ and ignores writes, with status 0.
    0x04  ``TX_HIT``     ro    requests sent compressed, wrapping
    0x05  ``RX_REQ``     ro    requests delivered on ``fab_rx_req_*``, wrapping
    0x06  ``RX_RSP``     ro    responses delivered on ``fab_rx_rsp_*``, wrapping
-   0x07  ``RX_BAD``     ro    flits with a bad verdict that held slots of this slice, wrapping
+   0x07  ``RX_BAD``     ro    flits with a bad verdict that held a header half-flit of this slice, wrapping
    ===== ============== ===== ==========================================================
 
-Reads and writes other than those listed leave every register unchanged.
+``RX_BAD`` counts a bad flit whose header half-flit for this slice held only
+empty slots, and one whose header half-flit the full store dropped. Reads and
+writes other than those listed leave every register unchanged.
 A counter and a status bit that are set at the same edge as a write or clear
 of that register take the event: the event wins.
 
@@ -403,24 +414,40 @@ crossing) have no reset, and every output is still zero after reset.
                                              the crossing
    ============== ========================= ==========================================
 
-Both clocks run during either reset. Only ``rst_n`` clears the transmit cache and the receive mirror, so a link
+These lengths hold while the ``ring_clk`` period is at least 11/6 of the
+``clk`` period, as it is with the specification's clocks (``clk`` at
+1.0625 GHz, ``ring_clk`` at 250 MHz). Both clocks run during either reset.
+Apart from the resets, ``ring_clk`` may stop while no ring access is in
+progress.
+
+Only ``rst_n`` clears the transmit cache and the receive mirror, so a link
 reset that the link partner starts must reach this block as a core reset. A
-core reset alone is a link reset:
-``dl_rx_enable`` falls, the readies fall, half-flits in flight are lost, and
-the link partner resets its transmit cache. The ring keeps forwarding, and
-requests for this node get status 1 from at most 6 ``ring_clk`` cycles after
-``rst_n`` falls until at most 6 ``ring_clk`` cycles after it rises, the delay
-of the core reset's synchronized copy in the ring domain.
+core reset alone is a link reset: ``dl_rx_enable`` falls, the readies fall,
+half-flits in flight are lost, and the link partner resets its transmit
+cache. The ring keeps forwarding, and requests for this node get status 1
+from at most 6 ``ring_clk`` cycles after ``rst_n`` falls until at most 6
+``ring_clk`` cycles after it rises, the delay of the core reset's
+synchronized copy in the ring domain.
+
+.. table:: Outputs at the top's pins around a core reset, counting the first ``clk`` edge after ``rst_n`` changes as edge 1
+
+   ==================== ============================ ============================
+   output               low at every edge from       high at every edge from
+   ==================== ============================ ============================
+   ``dl_rx_enable``     edge 4 after the fall        edge 7 after the rise
+   both readies         edge 5 after the fall        edge 6 after the rise
+   ==================== ============================ ============================
+
+Each edge is one later when the synchronizer misses edge 1.
 
 A ring reset alone leaves the core running. The ring side drops its request
 flag, and an access that the core has already seen may still complete in the
-core (a write takes effect) while its reply is lost. The first access after
-the reset is served normally.
+core (a write takes effect) while its reply is lost.
 
 After either reset ends, the first access is served normally: a header
 offered at the first edge at which its ready is high is accepted, and a ring
-request that arrives at the first edge after ``ring_rst_n`` rises (and its
-synchronizer) is served.
+request sampled on ``ring_in_*`` at the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises, or later, is served.
 
 Requests that meet
 ------------------
@@ -495,9 +522,10 @@ directly inside the pin.
    ``sp_cfg_addr``           in   8     register index
    ``sp_cfg_wdata``          in   32    write data
    ``sp_cfg_ack``            out  1     access done, one cycle, within 4 cycles
-   ``sp_cfg_rdata``          out  32    read data, with ``sp_cfg_ack``
+   ``sp_cfg_rdata``          out  32    read data, with the ``sp_cfg_ack`` of a read
    ========================= ==== ===== ==============================================
 
-The slice starts with three credits after reset and pushes only with a credit.
+With the acknowledge of a write, ``sp_cfg_rdata`` keeps its last value. The
+slice starts with three credits after reset and pushes only with a credit.
 Each landing FIFO in the top has three entries and returns a credit when it
 passes an entry to the arbiter.

@@ -179,12 +179,12 @@ One domain alone
    =============== ===========================================================
    reset           effect
    =============== ===========================================================
-   ``rst_n``       a link reset. ``dl_rx_enable`` falls within 4 cycles, the
-                   readies fall, and half-flits in the pipelines, landing
-                   FIFOs and receive store are lost. The transmit bases,
-                   pointers and valid bits and the receive mirror are
-                   cleared. The ring keeps forwarding, and requests for this
-                   node get status 1.
+   ``rst_n``       a link reset. ``dl_rx_enable`` and the readies fall (edges
+                   in the interface document, section Resets), and
+                   half-flits in the pipelines, landing FIFOs and receive
+                   store are lost. The transmit bases, pointers and valid
+                   bits and the receive mirror are cleared. The ring keeps
+                   forwarding, and requests for this node get status 1.
    ``ring_rst_n``  the core runs on. The ring node and the ring side of the
                    crossing are cleared and packets arriving meanwhile are
                    lost. An access that the core had already taken completes
@@ -582,14 +582,15 @@ through one buffer between the die edge and the slice pin.
   register stand near the inner corner. The broadcast register drives the
   same data to all four slices and the valid only to the named one. Nothing is
   taken while the core domain is in reset or ``dl_rx_enable`` is low.
-- Ring head. The ring node runs on ``ring_clk`` at the spine's north end,
-  forwards other nodes' packets two edges after arrival, and serves its own
-  requests through a four-phase request and acknowledge handshake into the
-  core domain. Address, write data and type, and the core's read data and
-  status, wait in holding registers without reset. Each is held stable while
-  the handshake crosses and is sampled only after the synchronized request or
-  acknowledge. The ring carries one access at a time (interface document,
-  section Configuration ring), so the crossing needs no queue.
+- Ring head. The ring node runs on ``ring_clk`` at the spine's north end, puts
+  other nodes' packets on ``ring_out_*`` at the edge after the one that
+  samples them, and serves its own requests through a four-phase request and
+  acknowledge handshake into the core domain. Address, write data and type,
+  and the core's read data and status, wait in holding registers without
+  reset. Each is held stable while the handshake crosses and is sampled only
+  after the synchronized request or acknowledge. The ring carries one access
+  at a time (interface document, section Configuration ring), so the crossing
+  needs no queue.
 - Register bus. ``mel_cfg_bus`` decodes the target, serves the top's own
   registers, and drives ``sp_cfg_*`` of the slices, which acknowledge within
   four cycles. It is placed near the middle of the spine.
