@@ -101,3 +101,37 @@ flat timing is the same (top setup +12.1 ps, hold +7.9 ps, ``ir`` 1.47% and 1.46
 +7.9 ps, clock pins 3.6 ps apart at SS and 9.6 ps at FF). Every own check passed and every spoiled twin failed,
 and the hand-off is 22 files under a manifest (commit 61bff61, dirty no, run rel10). The excerpts are in
 ``runs/excerpts/slice_signoff_rel10.txt``, ``top_signoff_rel10.txt`` and ``flat_timing_rel10.txt``.
+
+Run rel11: the same design on a replaced machine
+------------------------------------------------
+
+Run rel11 is ``make -k signoff THREADS=8 JOBS=8 HANDOFF_RUN=rel11`` on a fresh clone of 8ffea5c, whose design
+and flow are those of 61bff61, on a machine that replaced rel10's, with an empty build folder. It took 80
+minutes and gives the verdicts of rel10.
+
+.. code-block:: text
+
+   SIGNOFF OPEN slice (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every verdict line and figure of ``slice_signoff_rel10.txt`` and ``top_signoff_rel10.txt`` recurs in its log,
+with the drop lines read again from report.json. Only the reasons of the goals items differ, because the
+pending rows were rewritten after rel10. Every line of rel10's flat timing excerpt recurs as well. The final
+DEFs were not compared with rel10's, whose build went with the old machine. Every own check passed and every
+spoiled twin failed, and the hand-off holds 22 files under a manifest (commit 8ffea5c, run rel11).
+
+Rel10's flat timing excerpt left out the check's lines for the port registers at the slices. Rel11's excerpt,
+``runs/excerpts/flat_timing_rel11.txt``, keeps every line of the four sessions. The mean of each placement's
+1,296 port registers stands within the 10 ps limit of the flat mean clock arrival in both corners.
+
+.. table:: Port registers against the mean arrival, run rel11
+
+   ========= ============ ============ ============ ============
+   corner    ``u_slice0`` ``u_slice1`` ``u_slice2`` ``u_slice3``
+   ========= ============ ============ ============ ============
+   SS        -5.7 ps      -5.5 ps      -1.9 ps      -3.0 ps
+   FF        -4.2 ps      -4.0 ps      -4.7 ps      +6.0 ps
+   ========= ============ ============ ============ ============
+
+Shift mode gives the same offsets. The clock pins' spread, a separate limit of the same check, is 3.6 ps at SS
+and 9.6 ps at FF, as in rel10.

@@ -128,6 +128,10 @@ later in the named commit.
    m2     both  survivors 5, 97 and 108        559c45b
                 proved on miters; spoiled
                 variants fail
+   rel11  both  make signoff, clean checkout   8ffea5c                  +12.1     0         +7.9 (FF) 0         0       4,552
+                on a replaced machine; every
+                figure of rel10; flat +17.5 /
+                +7.9 ps
    ====== ===== ============================== ======================== ========= ========= ========= ========= ======= ===========
 
 The records of these runs are the files beside this one. Short excerpts of the sign-off reports are in
@@ -182,6 +186,9 @@ Runs o1a to o1c are the attempts of ``runs/o1_outline.rst`` on the outline goals
 run h2 and has no row of its own. Trials o1b and o1c were each synthesized and placed in a working tree on a
 clean clone of da01a31 with one receive store changed, and their bench passed; the area column is their
 synthesized standard-cell area.
+Run ci21, ``.ci/run`` on a clean clone of a911302 with an empty HOME, passed in 13 minutes. Run ci22, the same
+on 8ffea5c on a replaced machine, passed in 12 minutes. Run rel11 is ``make -k signoff`` on a clean clone of
+8ffea5c on that machine (``runs/rel8_make_signoff.rst``).
 Run m2 is ``make prove-survivors`` and ``make prove-survivors-bad`` on 559c45b, whose RTL is that of 689661b
 (``runs/m1_mutants.rst``, section Formal check).
 Run ci20, ``.ci/run`` on a clean clone of 559c45b with an empty HOME, passed in 14 minutes beside run m2.
