@@ -118,7 +118,9 @@ Every verdict line and figure of ``slice_signoff_rel10.txt`` and ``top_signoff_r
 with the drop lines read again from report.json. Only the reasons of the goals items differ, because the
 pending rows were rewritten after rel10. Every line of rel10's flat timing excerpt recurs as well. The final
 DEFs were not compared with rel10's, whose build went with the old machine. Every own check passed and every
-spoiled twin failed, and the hand-off holds 22 files under a manifest (commit 8ffea5c, run rel11).
+spoiled twin failed, and the hand-off holds 22 files under a manifest (commit 8ffea5c, run rel11). The
+excerpts are in ``runs/excerpts/slice_signoff_rel11.txt``, ``top_signoff_rel11.txt`` and
+``flat_timing_rel11.txt``.
 
 Rel10's flat timing excerpt left out the check's lines for the port registers at the slices. Rel11's excerpt,
 ``runs/excerpts/flat_timing_rel11.txt``, keeps every line of the four sessions. The mean of each placement's

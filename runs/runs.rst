@@ -189,6 +189,7 @@ synthesized standard-cell area.
 Run ci21, ``.ci/run`` on a clean clone of a911302 with an empty HOME, passed in 13 minutes. Run ci22, the same
 on 8ffea5c on a replaced machine, passed in 12 minutes. Run rel11 is ``make -k signoff`` on a clean clone of
 8ffea5c on that machine (``runs/rel8_make_signoff.rst``).
+Run ci23, ``.ci/run`` on a clean clone of b778f44 with an empty HOME, passed in 12 minutes.
 Run m2 is ``make prove-survivors`` and ``make prove-survivors-bad`` on 559c45b, whose RTL is that of 689661b
 (``runs/m1_mutants.rst``, section Formal check).
 Run ci20, ``.ci/run`` on a clean clone of 559c45b with an empty HOME, passed in 14 minutes beside run m2.
